@@ -13,6 +13,9 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 15
+# Setup is repaired 10 ps past zero: in r04 the slow corner lost 4.4 ps from global route to the
+# extracted layout and missed by 0.4 ps on one core_clk endpoint
+export SETUP_SLACK_MARGIN     = 10
 
 # Metrics stay off: report_checks -from a clock-selected register can run without end
 export SKIP_REPORT_METRICS = 1

@@ -103,7 +103,11 @@ dict for {name net_name} $::sram_clock_nets {
 global_connect
 
 # Read the constraints again with the tree in place, so that port budgets count from the mean
-# clock arrival at the registers
+# clock arrival at the registers. Each budget counts from the register whose arrival is nearest
+# the mean, so the wires are estimated first: chosen without them, that register was about 20 ps
+# early, and at the tree of r05 the flow saw +12.3 ps where the constraints read on estimated
+# wires gave -7.5 ps on the stream inputs. A second read_sdc in this session stops on ORD-2018.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]

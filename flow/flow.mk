@@ -37,10 +37,11 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_WORK)/placed.odb
 
 # Rewrite a stamp only when the content of its inputs changes, so that the stage after it is
-# redone only then
+# redone only then. Only the contents count, not the paths, so that a work folder that is moved
+# or copied keeps its stamps.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ for file in $(1); do md5sum $$file; done; echo '$(2)'; } | md5sum > $@.new
+	@{ for file in $(1); do md5sum < $$file; done; echo '$(2)'; } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
