@@ -1,11 +1,15 @@
-include = "signoff/shumen_ule.limits.toml"
+include = ["signoff/shumen_ule.limits.toml", "signoff/shumen_ule.power.toml"]
 design = "design.json"
 patience = 4
 
+# the flow's work folder; another run's with -D work=build/NAME
+[vars]
+work = "build/shumen_ule"
+
 [files]
-synth = "build/shumen_ule/results/asap7/shumen_ule/base/1_2_yosys.v"
-odb = "build/shumen_ule/results/asap7/shumen_ule/base/6_final.odb"
-gds = "build/shumen_ule/results/asap7/shumen_ule/base/6_final.gds"
+synth = "$work/results/asap7/shumen_ule/base/1_2_yosys.v"
+odb = "$work/results/asap7/shumen_ule/base/6_final.odb"
+gds = "$work/results/asap7/shumen_ule/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +44,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after synthesis and the chains stitched after placement"
+
+# scan hand-over between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, transparent while their clock is low, placed by scan stitching wherever a chain passes from one clock tree to the next"
+
+# byte 0 of a stream beat
+[[allow]]
+what = "unread_input"
+names = ["axis_stim_tkeep[0]", "axis_exp_tkeep[0]"]
+reason = "every beat carries byte 0, so tkeep[0] is 1 by the interface's rules and the block has no use for it; the port keeps the full AXI4-Stream width"
+
+# register port request
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register port has no clock; reg_req is taken through a two-stage synchronizer into core_clk"
+
+# register port address, write flag and data
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the tester from before reg_req rises until reg_ack, and sampled only after the synchronized request"
+
+# Gray pointers and the transmit enable
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_rx[*].u_lane_rx.write_gray", "g_lane_rx[*].u_lane_rx.write_pointer[3]", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_reg_port.tx_enable"]
+reason = "Gray-coded pointers of the four elastic buffers and the transmit FIFO, and the transmit enable, each through a two-stage synchronizer; a pointer's top Gray bit equals its binary top bit, so synthesis may keep either register"
+
+# elastic buffer entries
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane_rx[*].u_lane_rx.u_buffer.entry_words", "g_lane_rx[*].u_lane_rx.u_buffer.g_entry[*].stored_marker"]
+reason = "written in rx_clkN and read in core_clk only once the synchronized write pointer covers the entry"
+
+# transmit FIFO entries
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.entry"]
+reason = "written in core_clk and read in tx_clk only once the synchronized write pointer covers the four-word group"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every clock domain that it clears"
