@@ -807,6 +807,18 @@ straps, and M8 and M9 straps, with the block's supply pins on M9. Every macro
 is crossed by M5 straps of both nets that connect to its M4 supply stripes.
 M8 and M9 carry only the grid.
 
+The floorplan draws M8 and M9 straps of 1.6 um at a 21.6 um pitch. Those
+dropped 8.7% on VDD and 11.8% on VSS in the first IR run (r04), so an ECO on
+the routed database redraws them as 2.0 um straps (the M8 width limit) at a
+5.4 um pitch, which leaves the wires on M1 to M7 in place. The floorplan
+takes the wider straps at the next full run.
+
+The block is fed at bumps. Each rail has bumps on a 43.2 um square grid, the
+VSS grid offset by half a pitch in x, with 16 um pads. Each bump feeds the M9
+strap of its rail that runs under it at three points across the pad.
+``scripts/power_sources.py`` writes these points into
+``signoff/shumen_ule.power.toml`` from the routed database.
+
 Sizes and margins
 =================
 
@@ -1026,8 +1038,34 @@ the site grid. The rounding leaves the floorplan slightly below 53%.
      - 53.0%
      - CI floorplan check, after placement
 
-At RTL freeze the outline is fixed in the same way from the netlist of that
-time.
+RTL freeze
+----------
+
+The RTL is frozen at commit b69f9da, and the outline is fixed from its
+netlist (run r03). From here on an RTL change needs a reason from a report, a
+review or a failing test, and each such change is listed with its reason in
+the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure at RTL freeze
+     - Value
+   * - S and D
+     - 98.28 um and 196.56 um
+   * - L outline (three squares of side S)
+     - 28,977 um2
+   * - Bounding box of the L (D x D)
+     - 38,636 um2
+   * - Standard cells, synthesized
+     - 50,016 cells, 7,042 um2
+   * - Standard cells after the scan swap
+     - 8,074 um2
+   * - 19 macros
+     - 7,022 um2
+   * - Utilization over the L after placement
+     - 53.0%
 
 Clock insertion and skew
 ------------------------
@@ -1118,6 +1156,29 @@ The limit is 3% of the supply on each rail at SS, 0.63 V and 100 C, which is
 The grid is sized at SS. There each macro draws about 11% more current for its
 3 mW, and 3% of 0.63 V is 10% less than 3% of the typical 0.7 V, so a grid
 that meets the limit at typical can miss it at SS.
+
+The first power run on the routed block (r04) gave 142 mW, well over the
+estimate above. The macros' Liberty already gives each macro 3.36 mW, and the
+3 mW of the limits is added to it, so each macro counts 6.36 mW (121 mW in
+all). The standard cells took 21 mW at the workload's activity. The worst
+drop is at the replay buffers in the lower right corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Grid and feed (r04 layout)
+     - VDD
+     - VSS
+   * - Floorplan straps, fed at the bumps
+     - 8.7%
+     - 11.8%
+   * - Floorplan straps, fed over every M9 pin
+     - 3.0%
+     - 3.7%
+   * - M8 and M9 straps of 2.0 um at 5.4 um, fed at the bumps
+     - 2.1%
+     - 2.7%
 
 Unit interfaces
 ===============
