@@ -120,7 +120,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
-# Hand a chain's end to its scan_out port, through the port's buffer if it has one
+# Hand a chain's end to its scan_out port through an output buffer. The port buffers of placement
+# skip most scan outputs, which the RTL ties low, so the buffer is added here where it is missing.
 proc connect_scan_out {bterm net} {
   set port_net [$bterm getNet]
   set driver [expr {$port_net eq "NULL" ? "NULL" : [driver_of $port_net]}]
@@ -128,10 +129,21 @@ proc connect_scan_out {bterm net} {
     set input [[$driver getInst] findITerm A]
     $input disconnect
     $input connect $net
-  } else {
-    $bterm disconnect
-    $bterm connect $net
+    return
   }
+  set block [ord::get_db_block]
+  set name [string map {\[ _ \] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_port]
+  [$buffer findITerm Y] connect $output
+  $bterm disconnect
+  $bterm connect $output
+  puts "scan: [$bterm getName] driven through [$buffer getName]"
 }
 
 # Take a chain's start from its scan_in port, after the port's buffer if it has one
