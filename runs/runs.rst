@@ -58,18 +58,20 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 50,388
      - 14,081
    * - r05
-     - r03's placement (frozen RTL, commit b69f9da), flow of commit 6f4a1c3
-     - detailed route in progress
-     - +11.0, global route
+     - r03's placement (frozen RTL, commit b69f9da), flow of commit 6f4a1c3, grid ECO of 976e70b
+     - GDS, signoff layout and timing checks
+     - +25.1, extracted
      - 0
-     - +18.7 slow, +14.8 fast, global route
+     - +27.8 slow, +5.6 fast, extracted
      - 0
-     - not run
+     - 0 router violations
      - 50,016
      - 14,064
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
 The whole signoff run on the r04 layout (configuration of commit 5fb22a1, ``excerpts/r04_signoff.txt``) passed 23 checks and failed six: ``slack`` (setup -0.4 ps on one core_clk endpoint at SS), ``electrical`` (six ``scan_out`` ports have no output buffer), ``ir`` (8.7% on VDD and 11.8% on VSS), ``gatesim`` and ``rtl`` (the r04 netlist predates the frozen RTL, so ``test=credit`` fails on it and 17 outputs differ), and ``record`` (no recorded run yet). Hold met in both modes at every corner (func +2.1 ps and shift +2.1 ps at FF), the clocks, sdc, constrained, exceptions and crossings checks passed, and drc found no marker beyond the 45,486 of rules that stock blocks break too. Every miss stands in ``signoff/pending``.
+
+On the r05 layout, the frozen RTL's, signoff ran its layout and timing checks (``excerpts/r05_signoff_layout.txt``, then ``excerpts/r05_signoff_ir.txt`` with the feed points regenerated for the ECO's straps). Setup and hold met in both modes at every corner (func setup +25.1 ps at SS, hold +5.6 ps at FF, shift setup +481.4 ps), and placement, size, structure, grid, macros, equiv, parasitics, corners, lvs, power, routing, clocks, exceptions, constrained and sdc passed. Five ``scan_out`` ports still lack an output buffer, since r05 was placed before the stitching step added them. The first crossings run failed on an entry that named ``write_pointer[3]`` of the r04 netlist, which r05's synthesis does not use as a crossing; the entry was narrowed and crossings then passed. Not run on r05: drc, gatesim, rtl, the function checks (unchanged RTL and bench since the r04 run) and record.
 
 Records: ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

@@ -72,8 +72,8 @@ reason = "held by the tester from before reg_req rises until reg_ack, and sample
 # Gray pointers and the transmit enable
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane_rx[*].u_lane_rx.write_gray", "g_lane_rx[*].u_lane_rx.write_pointer[3]", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_reg_port.tx_enable"]
-reason = "Gray-coded pointers of the four elastic buffers and the transmit FIFO, and the transmit enable, each through a two-stage synchronizer; a pointer's top Gray bit equals its binary top bit, so synthesis may keep either register"
+from = ["g_lane_rx[*].u_lane_rx.write_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_reg_port.tx_enable"]
+reason = "Gray-coded pointers of the four elastic buffers and the transmit FIFO, and the transmit enable, each through a two-stage synchronizer"
 
 # elastic buffer entries
 [[crossing]]
