@@ -42,10 +42,12 @@ model:
 
 # Sign-off of the routed block, then the project's own checks on it and on their bad inputs.
 # SIGNOFF OPEN, with every miss in signoff/pending, lets the own checks run; FAIL stops here.
-SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
+SIGNOFF_OUT   = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
-signoff: gds
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+signoff: gds views
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff
 	@grep -E "^SIGNOFF" $(BUILD)/signoff.log

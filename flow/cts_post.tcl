@@ -102,6 +102,11 @@ dict for {name net_name} $::sram_clock_nets {
 }
 global_connect
 
+# Stitch the chains again, leaf by leaf. Stitched by placement, about 7,100 of the 12,214 scan
+# inputs took hold buffers in r05, most for the skew between the two leaves of a hop.
+set ::scan_order tree
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
 # Read the constraints again with the tree in place, so that port budgets count from the mean
 # clock arrival at the registers. Each budget counts from the register whose arrival is nearest
 # the mean, so the wires are estimated first: chosen without them, that register was about 20 ps
@@ -122,6 +127,10 @@ puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Free the delay cells for hold repair. The platform bars every *xp* cell, HB*xp67 among them, so
+# a hop that lacks 30 ps takes a string of BUFx2 where one delay cell would do.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper

@@ -1,4 +1,4 @@
-# Outline from the netlist
+# Outline
 
 read_db $::env(FLOW_RESULTS)/1_synth.odb
 set db [ord::get_db]
@@ -28,21 +28,19 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 
-# Solve for S: cells, taps and macros fill the utilization target over three squares of side S.
+# Take S as frozen at RTL freeze and report the utilization that this netlist gives over the L.
 # Taps are estimated from the tapcell pitch, one tap every 50 um of row and two endcaps a row.
-set utilization 0.53
-set tap_area [master_area [$db findMaster TAPCELL_ASAP7_75t_L]]
-set side 100.0
-for {set pass 0} {$pass < 8} {incr pass} {
-  set rows [expr {2.0 * $side / 0.27}]
-  set taps [expr {$rows * (1.5 * $side / 50.0 + 2.0)}]
-  set total [expr {$cell_area + $macro_area + $taps * $tap_area}]
-  set side [expr {sqrt($total / $utilization / 3.0)}]
-}
-
-# Round S up to two rows and ten sites, so that the notch corner sits on the row and site grids
+set side $::env(OUTLINE_SIDE)
 set grid 0.54
-set side [expr {ceil($side / $grid) * $grid}]
+if {abs($side / $grid - round($side / $grid)) > 1e-6} {
+  error "outline: S = $side um is not a multiple of two rows ($grid um)"
+}
+set tap_area [master_area [$db findMaster TAPCELL_ASAP7_75t_L]]
+set rows [expr {2.0 * $side / 0.27}]
+set taps [expr {$rows * (1.5 * $side / 50.0 + 2.0)}]
+set total [expr {$cell_area + $macro_area + $taps * $tap_area}]
+
+# Draw the L with the notch at the lower left
 set square [expr {2.0 * $side}]
 set die [format "0 %.3f %.3f %.3f %.3f 0 %.3f 0 %.3f %.3f 0 %.3f" \
   $side $side $side $side $square $square $square $square]

@@ -61,13 +61,16 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum | $(FLOW_WORK)/flow.sdc
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 	@grep -E "Chip area|cells$$" $(FLOW_WORK)/reports/asap7/$(FLOW_DESIGN)/base/synth_stat.txt | tail -3
 
-# Floorplan: outline from the netlist, pins, macros, taps and grid
+# Floorplan: the frozen outline, pins, macros, taps and grid. S is fixed at RTL freeze (plan, RTL
+# freeze), and the floorplan check fails on any other value.
+OUTLINE_SIDE := 98.28
+
 $(FLOW_STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/flow.sdc FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/flow.sdc $(FLOOR_SCRIPTS) flow/config.mk,$(PLACE_DONT_USE))
+	$(call content_stamp,$(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/flow.sdc $(FLOOR_SCRIPTS) flow/config.mk,$(PLACE_DONT_USE) $(OUTLINE_SIDE))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
 	cp $(FLOW_WORK)/flow.sdc $(FLOW_RESULTS)/1_synth.sdc
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_OUTLINE=$(FLOW_WORK)/outline.env \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_OUTLINE=$(FLOW_WORK)/outline.env OUTLINE_SIDE=$(OUTLINE_SIDE) \
 	  $(FLOW_OPENROAD) flow/floorplan_size.tcl | tee $(FLOW_WORK)/outline.log
 	. $(FLOW_WORK)/outline.env && \
 	  $(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA" do-floorplan
@@ -127,6 +130,10 @@ check-floorplan-bad: $(FLOW_WORK)/placed.odb
 	  cat $(FLOW_WORK)/floorplan_bad.log; echo "check-floorplan-bad: the damaged floorplan passed"; exit 1; fi
 	@grep -E "^(FAIL|pass)|^     " $(FLOW_WORK)/floorplan_bad.log
 	@grep -q "stands R90" $(FLOW_WORK)/floorplan_bad.log && grep -q "rx lane 0 pins are not all before lane 1" $(FLOW_WORK)/floorplan_bad.log
+	sed 's/^OUTLINE_SIDE := .*/OUTLINE_SIDE := 98.82/' flow/flow.mk > $(FLOW_WORK)/floorplan_bad_flow.mk
+	@if $(FLOOR_CHECK) $< flow/config.mk $(FLOW_WORK)/floorplan_bad_flow.mk > $(FLOW_WORK)/floorplan_bad_side.log; then \
+	  cat $(FLOW_WORK)/floorplan_bad_side.log; echo "check-floorplan-bad: another outline side passed"; exit 1; fi
+	@grep -A1 "^FAIL outline side frozen" $(FLOW_WORK)/floorplan_bad_side.log
 	@echo "check-floorplan-bad: the check failed on the damaged floorplan, as it must"
 
 # CI: the flow through placement, its constraints, its supplies and the floorplan check
@@ -142,7 +149,7 @@ flow-congestion: $(FLOW_WORK)/placed.odb
 # config.mk, and always run on 8 threads.
 ROUTE_CONFIG   = flow/config_route.mk
 ROUTE_THREADS  = 8
-CTS_SCRIPTS    = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_stitch.tcl
 FINISH_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -194,19 +201,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sum
 $(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG),)
 
-$(FLOW_RESULTS)/5_route_signals.odb: $(FLOW_STAMPS)/route.sum
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -E "Total wire length|Total number of vias|violations" $(FLOW_LOGS)/5_2_route.log | tail -4
-	mv $(FLOW_RESULTS)/5_route.odb $@
-
-# Upper grid ECO on the routed database, which the final stage then reads as 5_route.odb
-$(FLOW_STAMPS)/grid_eco.sum: $(FLOW_RESULTS)/5_route_signals.odb FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/5_route_signals.odb flow/grid_eco.tcl flow/pdn.tcl flow/pdn_pins.tcl,)
-
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/grid_eco.sum
-	GRID_IN_ODB=$(FLOW_RESULTS)/5_route_signals.odb GRID_OUT_ODB=$@ FLOW_SCRIPTS=$(CURDIR)/flow \
-	  $(FLOW_OPENROAD) flow/grid_eco.tcl > $(FLOW_LOGS)/5_4_grid_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_grid_eco.log; exit 1; }
-	@grep -E "^(pdn|\[WARNING PDN)" $(FLOW_LOGS)/5_4_grid_eco.log | sort | uniq -c | sort -rn | head -5
 
 # Final database, parasitics and report, then GDS with the platform's layer map
 $(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb FORCE
@@ -228,37 +225,4 @@ layout-picture:
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/picture.def runs/$(FLOW_DESIGN)_$(LAYOUT_NAME).png \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp 800 $(ASAP7_LEFS)
 
-# Hand-off views of the routed block. The timing models are written in a session per corner with
-# only that corner's Liberty loaded, because a session with both corners gives the fast model the
-# slow clock-to-output. The flow extracts a single RC corner, so its SPEF serves both corners.
-VIEWS_DIR   = $(FLOW_WORK)/views
-VIEWS_ODB   = $(FLOW_RESULTS)/6_final.odb
-VIEWS_SPEF  = $(FLOW_RESULTS)/6_final.spef
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
-
-# One session of flow/views.tcl: $(1) step, $(2) corner, $(3) mode, $(4) log name
-define views_session
-	@echo "views: $(4)"
-	@VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(if $(filter fast,$(2)),$(FAST_LIBS),$(SLOW_LIBS))" \
-	  MODE_NAME=$(3) MODE_SDC="$(if $(filter shift,$(3)),$(SHIFT_SDC),$(FUNC_SDC))" \
-	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(VIEWS_DIR) \
-	  $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_WORK)/views_$(4).log 2>&1 || \
-	  { grep -E "^(Error|\[ERROR)" $(FLOW_WORK)/views_$(4).log; echo "views: $(4) failed, see $(FLOW_WORK)/views_$(4).log"; exit 1; }
-endef
-
-.PHONY: views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	@rm -f $(VIEWS_FILES)
-	cp $< $(VIEWS_DIR)/$(FLOW_DESIGN).gds
-	cp $(VIEWS_SPEF) $(VIEWS_DIR)/$(FLOW_DESIGN).spef
-	$(call views_session,layout,slow,func,layout)
-	$(call views_session,model,slow,func,model_slow)
-	$(call views_session,model,fast,func,model_fast)
-	$(call views_session,sdc,slow,func,sdc_func)
-	$(call views_session,sdc,slow,shift,sdc_shift)
-	@missing=0; for file in $(VIEWS_FILES); do \
-	  if [ -s $$file ]; then printf "%12d  %s\n" $$(stat -c %s $$file) $$file; \
-	  else echo "views: $$file is missing or empty"; missing=1; fi; \
-	done; exit $$missing
+-include flow/views.mk

@@ -1,4 +1,4 @@
-# Scan chain stitching by placement
+# Scan chain stitching
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -6,6 +6,13 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set band_height [expr {40 * 0.27}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+# Order by placement unless the clock tree has been built
+if {![info exists ::scan_order]} {
+  set ::scan_order placement
+}
+set scan_order $::scan_order
+puts "scan: stitching in $scan_order order"
 
 # Find the pin that drives a net
 proc driver_of {net} {
@@ -68,25 +75,87 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Group the scan flip-flops by clock tree, in bands of 40 rows, serpentine within a band
-set domains {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+# Take the chains of placement apart again once the clock tree is built
+if {$scan_order eq "tree"} {
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+    }
   }
-  lassign [$inst getLocation] x y
-  set band [expr {int($y / ($band_height * $dbu))}]
-  set along [expr {$band % 2 ? -$x : $x}]
-  dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] [list $band $along $inst]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      set net [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "scan: chains of placement taken apart, $removed lockup latches removed"
 }
+
+# Serpentine position of a point in bands of 40 rows
+proc serpentine {x y} {
+  set band [expr {int($y / ($::scan_band_height * $::scan_dbu))}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+set ::scan_band_height $band_height
+set ::scan_dbu $dbu
+
+# Group the scan flip-flops by clock tree. At placement they run serpentine through the bands. With
+# the tree built they run leaf by leaf, the leaves serpentine by their centres, so that neighbours
+# in a chain share a leaf buffer and only one hop a leaf sees the skew between two leaves.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set centre {}
+if {$scan_order eq "tree"} {
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $centre $leaf]} {
+      dict set centre $leaf {0 0 0}
+    }
+    lassign [dict get $centre $leaf] sum_x sum_y count
+    dict set centre $leaf [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  }
+}
+set domains {}
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  if {$scan_order eq "tree"} {
+    lassign [dict get $centre [[[$inst findITerm CLK] getNet] getName]] sum_x sum_y count
+    set key [serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend key [[[$inst findITerm CLK] getNet] getName] $x $y
+  } else {
+    set key [concat [serpentine $x $y] {{} 0 0}]
+  }
+  dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] [list {*}$key $inst]
+}
+set leaves 0
 set ordered {}
 foreach root [lsort -dictionary [dict keys $domains]] {
-  set members [lsort -integer -index 1 [dict get $domains $root]]
-  set members [lsort -integer -index 0 $members]
-  puts "scan: [format %6d [llength $members]] flip-flops on the tree of $root"
-  foreach member $members {
-    lappend ordered [list $root [lindex $member 2]]
+  set members [dict get $domains $root]
+  foreach index {4 3 2 1 0} {
+    set members [lsort -index $index [expr {$index == 2 ? "-ascii" : "-integer"}] $members]
   }
+  puts "scan: [format %6d [llength $members]] flip-flops on the tree of $root"
+  set previous_leaf ""
+  foreach member $members {
+    lappend ordered [list $root [lindex $member 5]]
+    if {[lindex $member 2] ne $previous_leaf} {
+      incr leaves
+      set previous_leaf [lindex $member 2]
+    }
+  }
+}
+if {$scan_order eq "tree"} {
+  puts "scan: flip-flops ordered leaf by leaf over $leaves leaf nets"
 }
 
 # Cut into chains of equal length. A cut never falls exactly between two trees, so that every
@@ -163,7 +232,9 @@ proc scan_in_net {bterm} {
 
 # Stitch QN to SI, with a DLLx1 lockup latch where a chain passes to another clock tree. The latch
 # is open while the launching clock is low, so the next tree captures a value that is held for
-# half a period.
+# half a period. It stands beside the last flip-flop of the tree that clocks it, since hung on a
+# leaf after the tree is built and placed beside the next tree, one latch's clock arrived 130 ps
+# after every other sink of core_clk.
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
@@ -176,7 +247,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      lassign [$inst getLocation] x y
+      lassign [$previous_inst getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       set previous_net [output_net $latch Q]

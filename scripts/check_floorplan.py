@@ -7,6 +7,7 @@ import sys
 
 import odb
 
+FROZEN_SIDE = 98.28
 UTILIZATION_RANGE = (0.50, 0.65)
 MACRO_HALO = 2.0
 CHANNEL = 10.0
@@ -114,6 +115,14 @@ def main(odb_path, config_path, flow_path):
           else [f"die polygon {points}"])
     l_area = 3 * side * side
     print(f"     S {side:.2f} um, D {square:.2f} um, L area {l_area:.0f} um2")
+
+    # Outline frozen at RTL freeze, in the database and in the flow's setting
+    side_problems = []
+    if abs(side - FROZEN_SIDE) > 1e-3:
+        side_problems.append(f"the database has S = {side:.3f} um, not the frozen {FROZEN_SIDE} um")
+    if flow.get("OUTLINE_SIDE") is None or abs(float(flow["OUTLINE_SIDE"]) - FROZEN_SIDE) > 1e-3:
+        side_problems.append(f"OUTLINE_SIDE is {flow.get('OUTLINE_SIDE')}, not the frozen {FROZEN_SIDE} um")
+    check("outline side frozen", side_problems)
 
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]

@@ -5,7 +5,9 @@ CHECKS_WORK       ?= $(BUILD)/shumen_ule
 CHECKS_RESULTS    ?= $(CHECKS_WORK)/results/asap7/shumen_ule/base
 CHECKS_FLOOR_ODB  ?= $(CHECKS_RESULTS)/2_floorplan.odb
 CHECKS_PLACED_ODB ?= $(CHECKS_WORK)/placed.odb
-CHECKS_STITCH_LOG ?= $(CHECKS_WORK)/logs/asap7/shumen_ule/base/3_3_place_gp.log
+# The chains as last stitched: again after the clock tree, else at placement
+CHECKS_LOGS       ?= $(CHECKS_WORK)/logs/asap7/shumen_ule/base
+CHECKS_STITCH_LOG ?= $(firstword $(shell grep -l "^scan: chain" $(CHECKS_LOGS)/4_1_cts.log 2>/dev/null) $(CHECKS_LOGS)/3_3_place_gp.log)
 CHECKS_TIMEOUT    ?= 3600
 CHECKS_THREADS    ?= $(THREADS)
 
