@@ -731,9 +731,10 @@ are the three regions.
      - Frame parse, ack control, transmit arbiter and frame build, transport
        compare, CPort table, register port, event log
 
-S is 98.28 um for the current netlist and is fixed at RTL freeze from 53%
-utilization of the netlist of that time (see Sizes and margins, Outline
-size). The L is drawn as a polygon die and core. If a step rejects the
+S is 98.28 um, fixed at RTL freeze from 53% utilization of the netlist of
+that time (see Sizes and margins, Outline size). The flow takes S as set in
+``flow/flow.mk`` (``OUTLINE_SIDE``), and the floorplan check fails on any
+other value. The L is drawn as a polygon die and core. If a step rejects the
 polygon, the bounding square is used with placement and routing blockages
 over the notch, and the LEF abstract still describes the L.
 
@@ -807,11 +808,12 @@ straps, and M8 and M9 straps, with the block's supply pins on M9. Every macro
 is crossed by M5 straps of both nets that connect to its M4 supply stripes.
 M8 and M9 carry only the grid.
 
-The floorplan draws M8 and M9 straps of 1.6 um at a 21.6 um pitch. Those
-dropped 8.7% on VDD and 11.8% on VSS in the first IR run (r04), so an ECO on
-the routed database redraws them as 2.0 um straps (the M8 width limit) at a
-5.4 um pitch, which leaves the wires on M1 to M7 in place. The floorplan
-takes the wider straps at the next full run.
+The M8 and M9 straps are 2.0 um wide (the M8 width limit) at a 5.4 um
+pitch, and the floorplan draws them with the rest of the grid, before
+placement. The first routed runs had straps of 1.6 um at 21.6 um, which
+dropped 8.7% on VDD and 11.8% on VSS (r04). Run r05 redrew them on the routed
+database as they are now, and from r06 on the floorplan draws them. The
+reasons for the widths and pitch are in Sizes and margins, IR drop.
 
 The block is fed at bumps. Each rail has bumps on a 43.2 um square grid, the
 VSS grid offset by half a pitch in x, with 16 um pads. Each bump feeds the M9
@@ -1005,12 +1007,14 @@ macros take 7,022 um2 (18 x 351.1 and 702.2), and about 50,000 cells take
 about 7,980 um2 with their taps. The L covers 3 S^2, so 53% utilization gave
 S = sqrt(15,000 / (3 x 0.53)) = 97.1 um and D = 194.3 um.
 
-The flow now sizes the outline from the synthesized netlist in the same way.
-It adds the macros, the standard cells with every flip-flop counted at the
-size of the scan flip-flop that replaces it, and the taps estimated from the
-tap pitch, and solves for S at 53%. S is then rounded up to a multiple of 0.54
-um (two rows, ten sites), so that the notch corner sits on both the row and
-the site grid. The rounding leaves the floorplan slightly below 53%.
+Until RTL freeze the flow sized the outline from the synthesized netlist in
+the same way. It added the macros, the standard cells with every flip-flop
+counted at the size of the scan flip-flop that replaces it, and the taps
+estimated from the tap pitch, and solved for S at 53%. S was then rounded up
+to a multiple of 0.54 um (two rows, ten sites), so that the notch corner sits
+on both the row and the site grid. The rounding left the floorplan slightly
+below 53%. Since the freeze S stays at 98.28 um, and the floorplan step only
+reports the utilization that the netlist gives over the L.
 
 .. list-table::
    :header-rows: 1
@@ -1176,9 +1180,60 @@ drop is at the replay buffers in the lower right corner.
    * - Floorplan straps, fed over every M9 pin
      - 3.0%
      - 3.7%
-   * - M8 and M9 straps of 2.0 um at 5.4 um, fed at the bumps
+   * - M8 and M9 straps of 2.0 um at 5.4 um, fed at the bumps (r05)
      - 2.1%
      - 2.7%
+
+The worst point of both rails is a supply pin of a replay buffer macro at the
+right edge (x 192.4 um, y 63.4 um), where six macros of 6.36 mW each sit
+between two bump columns. To find which layers carry the drop, the analysis of
+r05 was repeated with one group of layers at a resistance of 0.1 mOhm a
+square or a cut, and the worst drop read again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Worst drop, r05 (mV)
+     - VDD
+     - VSS
+   * - As drawn
+     - 13.1
+     - 17.0
+   * - M8, V8 and M9 ideal
+     - 10.9
+     - 11.0
+   * - V4 to V7 and M5 to M7 ideal
+     - 7.5
+     - 5.4
+   * - V4 to V7 ideal
+     - 11.4
+     - 15.5
+   * - M5 to M7 ideal
+     - 8.1
+     - 6.4
+   * - M1 to M4 and V1 to V3 ideal
+     - 11.4
+     - 15.2
+
+The M5 to M7 straps carry most of the drop, 5.0 mV on VDD and 10.6 mV on VSS,
+against under 2 mV in the vias V4 to V7 and under 2 mV in M1 to M4. A macro
+takes its current from its M4 stripes through the M5 straps of its own grid
+(0.12 um every 2.16 um) and then through the M6 and M7 straps above it (0.288
+um and 0.544 um wide). The upper straps carry 2 mV on VDD and 6 mV on VSS. The
+block is fed only at bumps 43.2 um apart, so the current of each bump spreads
+along M9 and M8 before it goes down, and those layers have 0.4 Ohm a square.
+Straps of 1.6 um every 21.6 um dropped 8.7% and 11.8% with the same bumps
+(r04). Straps of 2.0 um every 5.4 um put three or four straps of each rail
+under every 16 um pad, give five times the metal per micron of width (37%
+against 7%), and leave M8 and M9 at 37% density. VSS drops more than VDD at
+the worst point because its nearest bump column (x 163.0 um) lies 29 um away,
+against 11 um for VDD (x 181.9 um).
+
+Each macro counts 6.36 mW here, its Liberty's 3.36 mW and the 3 mW of the
+limits added to it, against the specification's 3 mW. The IR figures are
+therefore pessimistic for the macros, and they are kept as the limits give
+them.
 
 Unit interfaces
 ===============
