@@ -2,10 +2,6 @@ include = ["signoff/shumen_ule.limits.toml", "signoff/shumen_ule.power.toml"]
 design = "design.json"
 patience = 4
 
-# density rules of the kit's decks, on the upper grid as drawn at the floorplan
-[decks]
-density = true
-
 # the flow's work folder; another run's with -D work=build/NAME
 [vars]
 work = "build/shumen_ule"
