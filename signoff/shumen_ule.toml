@@ -93,3 +93,20 @@ scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every clock domain that it clears"
+
+# hand-off views, copied into views/ from one build of make views
+[[rebuilt]]
+committed = "views/shumen_ule.lef"
+built = "$work/views/shumen_ule.lef"
+
+[[rebuilt]]
+committed = "views/shumen_ule_SS.lib"
+built = "$work/views/shumen_ule_SS.lib"
+
+[[rebuilt]]
+committed = "views/shumen_ule_TT.lib"
+built = "$work/views/shumen_ule_TT.lib"
+
+[[rebuilt]]
+committed = "views/shumen_ule_FF.lib"
+built = "$work/views/shumen_ule_FF.lib"
