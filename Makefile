@@ -49,7 +49,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff
+	$(MAKE) -k --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff
 	@grep -E "^SIGNOFF" $(BUILD)/signoff.log
 
 clean:

@@ -5,12 +5,44 @@ source [file join [file dirname [info script]] slow_corner.tcl]
 
 set insertion_limit 350.0
 set skew_limit 80.0
-set clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
+set trees {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
 
 if {!$clock_tree_built} {
   puts "clock-tree: FAIL, $::env(CHECK_ODB) has no clock tree: $widest_clock_net drives\
     $widest_clock_fanout register clock pins. Run this check after clock tree synthesis."
   exit 1
+}
+
+# In func each tree carries its own clock and is held to the limits. In shift scan_clk reaches all
+# six trees through the clock muxes, and is reported without a limit, because the limits bind the
+# functional clocks and hold between the trees is met by lockup latches.
+if {$mode eq "func"} {
+  set clocks $trees
+} else {
+  set clocks {scan_clk}
+}
+
+# Count the clock gates that stop the rising edge. With scan_en held at 1 by case analysis, the
+# timer disables the gates' unconditional CLK to GCLK arc, so in shift the edge would reach no gated
+# leaf. The case on scan_en is then lifted, since it steers only the scan muxes and the gates'
+# enables, and the clock path is the same either way.
+set gate_inputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
+  -filter "name == CLK"]
+sta::worst_slack_cmd max
+set stopped 0
+foreach pin $gate_inputs {
+  set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == GCLK"]
+  if {[get_property $pin arrival_max_rise] > -1e30 && [get_property $output arrival_max_rise] < -1e30} {
+    incr stopped
+  }
+}
+if {$stopped && $mode eq "shift"} {
+  puts "clock-tree: note: the rising edge stops at $stopped of [llength $gate_inputs] clock gates with scan_en\
+    held at 1 (CLK to GCLK disabled by constant), so the case on scan_en is lifted"
+  unset_case_analysis [get_ports scan_en]
+} elseif {$stopped} {
+  puts "clock-tree: FAIL, the rising edge stops at $stopped of [llength $gate_inputs] clock gates in $mode"
+  exit 2
 }
 
 # Tell whether a clock net lies behind a clock gate, through buffers and inverters
@@ -40,20 +72,60 @@ proc behind_gate {net} {
   return $gated
 }
 
-# Collect the sinks of each clock: register, latch and macro clock pins, and clock-gate inputs
-set sink_file [open $::env(CHECK_OUT)/clock_tree_sinks.csv w]
-puts $sink_file "clock,pin,cell,kind,insertion_ps"
-set gate_inputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
-  -filter "name == CLK"]
-set rows {}
-set misses 0
+# Name the tree that a clock net belongs to, by walking up through buffers, inverters and clock
+# gates to the clock mux at the root of an rx or tx tree, or to the core_clk port
+proc tree_of {net} {
+  global tree_net
+  if {[info exists tree_net($net)]} {
+    return $tree_net($net)
+  }
+  set tree ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^g_rx_reset\\?\[(\d)\\?\]\.u_rx_clock_mux\.u_mux$} $name -> lane]} {
+      set tree rx_clk$lane
+    } elseif {$name eq "u_tx_clock_mux.u_mux"} {
+      set tree tx_clk
+    } elseif {[regexp {^(BUF|HB|CKINV|INV|ICG)} $master]} {
+      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        error "clock cell $name ($master) has no clock input net"
+      }
+      set tree [tree_of [$input getNet]]
+    } else {
+      error "clock net [$net getName] is driven by $name ($master), which is no tree cell"
+    }
+  }
+  if {$tree eq ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        set tree core_clk
+      }
+    }
+  }
+  if {$tree eq ""} {
+    error "clock net [$net getName] leads to no clock mux and no core_clk port"
+  }
+  set tree_net($net) $tree
+  return $tree
+}
+
+# Collect the sinks of each clock by tree: register, latch and macro clock pins, and clock-gate
+# inputs. In func every sink must lie on its own clock's tree.
+set sinks {}
+set strays 0
 foreach clock_name $clocks {
   set clock [get_clocks -quiet $clock_name]
   if {$clock eq ""} {
-    puts "clock-tree: FAIL, the constraints define no clock $clock_name"
+    puts "clock-tree: FAIL, the $mode constraints define no clock $clock_name"
     exit 2
   }
-  set sinks {}
+  set clock_sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -63,28 +135,54 @@ foreach clock_name $clocks {
     } else {
       set kind register
     }
-    lappend sinks [list $pin $kind]
+    lappend clock_sinks [list $pin $kind]
   }
   foreach pin $gate_inputs {
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock_name] >= 0} {
-      lappend sinks [list $pin gate_input]
+      lappend clock_sinks [list $pin gate_input]
     }
   }
+  foreach sink $clock_sinks {
+    lassign $sink pin kind
+    set tree [tree_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$mode eq "func" && $tree ne $clock_name} {
+      if {$strays < 10} {
+        puts "clock-tree: $clock_name sink [get_full_name $pin] lies on the $tree tree"
+      }
+      incr strays
+    }
+    dict lappend sinks $tree [list $clock_name {*}$sink]
+  }
+}
+if {$strays} {
+  puts "clock-tree: FAIL, $strays sinks lie on another clock's tree"
+  exit 2
+}
 
-  # Read the late rise arrival at each sink; the clock gates' own inputs are listed but kept out
-  # of the skew, since they sit one gate level above the registers that they drive
+# Read the late rise arrival at each sink; the clock gates' own inputs are listed but kept out
+# of the skew, since they sit one gate level above the registers that they drive
+set sink_file [open $::env(CHECK_OUT)/clock_tree_sinks_${mode}_$corner.csv w]
+puts $sink_file "mode,corner,clock,tree,pin,cell,kind,insertion_ps"
+set rows {}
+set all_leaves {}
+set misses 0
+foreach tree $trees {
+  if {![dict exists $sinks $tree]} {
+    puts "clock-tree: FAIL, no sink of [join $clocks {, }] lies on the $tree tree"
+    exit 2
+  }
   set leaf_insertions {}
   set kinds {}
   set latest ""
   set earliest ""
-  foreach sink $sinks {
-    lassign $sink pin kind
+  foreach sink [dict get $sinks $tree] {
+    lassign $sink clock_name pin kind
     set insertion [get_property $pin arrival_max_rise]
-    if {$insertion eq "" || ![string is double -strict $insertion]} {
+    if {![string is double -strict $insertion] || abs($insertion) > 1e6} {
       puts "clock-tree: FAIL, no clock arrival at [get_full_name $pin]"
       exit 2
     }
-    puts $sink_file [format "%s,%s,%s,%s,%.1f" $clock_name [get_full_name $pin] \
+    puts $sink_file [format "%s,%s,%s,%s,%s,%s,%s,%.1f" $mode $corner $clock_name $tree [get_full_name $pin] \
       [get_property [get_cells -of_objects $pin] ref_name] $kind $insertion]
     dict lappend kinds $kind $insertion
     if {$kind eq "gate_input"} {
@@ -99,18 +197,23 @@ foreach clock_name $clocks {
     }
   }
   if {[llength $leaf_insertions] == 0} {
-    puts "clock-tree: FAIL, $clock_name reaches no register"
+    puts "clock-tree: FAIL, the $tree tree reaches no register"
     exit 2
   }
+  lappend all_leaves {*}$leaf_insertions
   set maximum [lindex $latest 0]
   set skew [expr {$maximum - [lindex $earliest 0]}]
-  set result [expr {$maximum <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
-  if {$result ne "pass"} {
+  if {$mode eq "shift"} {
+    set result reported
+  } elseif {$maximum <= $insertion_limit && $skew <= $skew_limit} {
+    set result pass
+  } else {
+    set result FAIL
     incr misses
   }
 
   # Report each kind of sink, then the extremes
-  puts "clock-tree: $clock_name"
+  puts "clock-tree: [expr {$mode eq "func" ? $tree : "scan_clk on the $tree tree"}]"
   foreach kind {register gated macro gate_input} {
     if {[dict exists $kinds $kind]} {
       set values [lsort -real [dict get $kinds $kind]]
@@ -122,30 +225,52 @@ foreach clock_name $clocks {
   puts [format "clock-tree:   earliest %6.1f ps at %s" {*}$earliest]
   set macro_count [expr {[dict exists $kinds macro] ? [llength [dict get $kinds macro]] : 0}]
   set gated_count [expr {[dict exists $kinds gated] ? [llength [dict get $kinds gated]] : 0}]
-  lappend rows [list $clock_name [llength $leaf_insertions] $gated_count $macro_count [lindex $earliest 0] \
+  lappend rows [list $tree [llength $leaf_insertions] $gated_count $macro_count [lindex $earliest 0] \
     $maximum $skew $result]
 }
 close $sink_file
 
+# Add the spread across all six trees, which only the shift clock has
+if {$mode eq "shift"} {
+  set all_leaves [lsort -real $all_leaves]
+  lappend rows [list "all trees" [llength $all_leaves] "" "" [lindex $all_leaves 0] [lindex $all_leaves end] \
+    [expr {[lindex $all_leaves end] - [lindex $all_leaves 0]}] reported]
+}
+
 # Print and write the table
-set table_file [open $::env(CHECK_OUT)/clock_tree.csv w]
-puts $table_file "clock,sinks,gated_sinks,macro_sinks,min_insertion_ps,max_insertion_ps,skew_ps,insertion_limit_ps,skew_limit_ps,parasitics,result"
+set table_file [open $::env(CHECK_OUT)/clock_tree_${mode}_$corner.csv w]
+puts $table_file "mode,corner,clock,tree,sinks,gated_sinks,macro_sinks,min_insertion_ps,max_insertion_ps,skew_ps,insertion_limit_ps,skew_limit_ps,parasitics,result"
 puts ""
-puts "Clock insertion and skew, func mode, slow corner, late arrivals, parasitics $parasitics"
-puts [format "%-9s %6s %6s %6s %9s %9s %9s  %s" Clock Sinks Gated Macros "Min (ps)" "Max (ps)" "Skew (ps)" Result]
+if {$mode eq "func"} {
+  puts "Clock insertion and skew, func mode, $corner_label, late rise arrivals, parasitics $parasitics"
+  puts [format "%-9s %6s %6s %6s %9s %9s %9s  %s" Clock Sinks Gated Macros "Min (ps)" "Max (ps)" "Skew (ps)" Result]
+} else {
+  puts "scan_clk insertion and skew on each tree, shift mode, $corner_label, late rise arrivals, parasitics $parasitics"
+  puts [format "%-9s %6s %6s %6s %9s %9s %9s  %s" Tree Sinks Gated Macros "Min (ps)" "Max (ps)" "Skew (ps)" Result]
+}
 foreach row $rows {
-  puts [format "%-9s %6d %6d %6d %9.1f %9.1f %9.1f  %s" {*}$row]
-  lassign $row clock_name count gated_count macro_count low high skew result
-  puts $table_file [format "%s,%d,%d,%d,%.1f,%.1f,%.1f,%.0f,%.0f,%s,%s" $clock_name $count $gated_count \
-    $macro_count $low $high $skew $insertion_limit $skew_limit $parasitics $result]
+  lassign $row tree count gated_count macro_count low high skew result
+  puts [format "%-9s %6d %6s %6s %9.1f %9.1f %9.1f  %s" $tree $count $gated_count $macro_count $low $high $skew $result]
+  set clock_name [expr {$mode eq "func" ? $tree : "scan_clk"}]
+  set limits [expr {$mode eq "func" ? [format "%.0f,%.0f" $insertion_limit $skew_limit] : "none,none"}]
+  puts $table_file [format "%s,%s,%s,%s,%d,%s,%s,%.1f,%.1f,%.1f,%s,%s,%s" $mode $corner $clock_name $tree $count \
+    $gated_count $macro_count $low $high $skew $limits $parasitics $result]
 }
 close $table_file
-puts "Limits: insertion $insertion_limit ps, skew $skew_limit ps, over register, latch and macro clock pins"
+if {$mode eq "func"} {
+  puts "Limits: insertion $insertion_limit ps, skew $skew_limit ps, over register, latch and macro clock pins"
+} else {
+  puts "No limit: the limits bind the six functional clocks, and hold between the trees in shift is met by lockup latches"
+}
 puts "Clock-gate inputs are listed above and in the sink table, not counted in the skew"
-puts "clock-tree: every sink in $::env(CHECK_OUT)/clock_tree_sinks.csv"
+puts "clock-tree: every sink in $::env(CHECK_OUT)/clock_tree_sinks_${mode}_$corner.csv"
 
 if {$misses} {
-  puts "clock-tree: FAIL, $misses of [llength $rows] clocks miss their limits"
+  puts "clock-tree: FAIL at the $corner corner, $misses of [llength $rows] clocks miss their limits"
   exit 1
 }
-puts "clock-tree: pass, all [llength $rows] clocks within limits"
+if {$mode eq "func"} {
+  puts "clock-tree: pass at the $corner corner, all [llength $rows] clocks within limits"
+} else {
+  puts "clock-tree: scan_clk reported at the $corner corner on all [llength $trees] trees"
+}

@@ -2,6 +2,9 @@
 
 set check_name gray-skew
 source [file join [file dirname [info script]] slow_corner.tcl]
+if {$mode ne "func"} {
+  error "the Gray buses are timed in the func mode, not in $mode"
+}
 
 set skew_limit 300.0
 set delay_limit 833.0
@@ -19,10 +22,10 @@ lappend buses [list tx_fifo_read tx_clk core_clk 4 [format {u_tx_fifo[./]u_read_
 set first_stages [get_cells -hierarchical *first_stage*]
 puts "gray-skew: [llength $first_stages] synchronizer first stages in the netlist"
 
-set bit_file [open $::env(CHECK_OUT)/gray_skew_bits.csv w]
-puts $bit_file "bus,bit,launch_flop,capture_flop,launch_clock,capture_clock,arrival_ps,launch_latency_ps"
-set bus_file [open $::env(CHECK_OUT)/gray_skew.csv w]
-puts $bus_file "bus,launch_clock,capture_clock,bits,rtl_bits,min_arrival_ps,max_arrival_ps,skew_ps,skew_limit_ps,delay_limit_ps,parasitics,result"
+set bit_file [open $::env(CHECK_OUT)/gray_skew_bits_$corner.csv w]
+puts $bit_file "corner,bus,bit,launch_flop,capture_flop,launch_clock,capture_clock,arrival_ps,launch_latency_ps"
+set bus_file [open $::env(CHECK_OUT)/gray_skew_$corner.csv w]
+puts $bus_file "corner,bus,launch_clock,capture_clock,bits,rtl_bits,min_arrival_ps,max_arrival_ps,skew_ps,skew_limit_ps,delay_limit_ps,parasitics,result"
 
 set rows {}
 set misses 0
@@ -57,7 +60,7 @@ foreach bus $buses {
     set latency [expr {[sta::time_sta_ui [[$path_end path] arrival]] - $arrival}]
     set launch_flop [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
     puts [format "gray-skew: %-14s bit %d %8.1f ps from %s" $name $bit $arrival $launch_flop]
-    puts $bit_file [format "%s,%d,%s,%s,%s,%s,%.1f,%.1f" $name $bit $launch_flop [get_full_name $cell] \
+    puts $bit_file [format "%s,%s,%d,%s,%s,%s,%s,%.1f,%.1f" $corner $name $bit $launch_flop [get_full_name $cell] \
       $start_clock $end_clock $arrival $latency]
     lappend arrivals $arrival
     lappend bits $bit
@@ -88,7 +91,7 @@ foreach bus $buses {
     incr misses
   }
   lappend rows [list $name $launch_clock $capture_clock [llength $arrivals] $width $low $high $skew $result]
-  puts $bus_file [format "%s,%s,%s,%d,%d,%.1f,%.1f,%.1f,%.0f,%.0f,%s,%s" $name $launch_clock $capture_clock \
+  puts $bus_file [format "%s,%s,%s,%s,%d,%d,%.1f,%.1f,%.1f,%.0f,%.0f,%s,%s" $corner $name $launch_clock $capture_clock \
     [llength $arrivals] $width $low $high $skew $skew_limit $delay_limit $parasitics $result]
 }
 close $bit_file
@@ -96,7 +99,7 @@ close $bus_file
 
 # Print the table
 puts ""
-puts "Gray pointer buses, slow corner, parasitics $parasitics"
+puts "Gray pointer buses, $corner_label, parasitics $parasitics"
 puts [format "%-14s %-9s %-9s %5s %9s %9s %9s  %s" Bus Launch Capture Bits "Min (ps)" "Max (ps)" "Skew (ps)" Result]
 foreach row $rows {
   lassign $row name launch_clock capture_clock count width low high skew result
@@ -104,14 +107,14 @@ foreach row $rows {
     $count $width $low $high $skew $result]
 }
 puts "Limits: skew $skew_limit ps, delay $delay_limit ps"
-puts "gray-skew: table in $::env(CHECK_OUT)/gray_skew.csv"
+puts "gray-skew: table in $::env(CHECK_OUT)/gray_skew_$corner.csv, every bit in gray_skew_bits_$corner.csv"
 
 if {$broken} {
-  puts "gray-skew: FAIL, $broken buses or bits could not be measured"
+  puts "gray-skew: FAIL at the $corner corner, $broken buses or bits could not be measured"
   exit 2
 }
 if {$misses} {
-  puts "gray-skew: FAIL, $misses of [llength $rows] buses miss their limits"
+  puts "gray-skew: FAIL at the $corner corner, $misses of [llength $rows] buses miss their limits"
   exit 1
 }
-puts "gray-skew: pass, all [llength $rows] buses within limits"
+puts "gray-skew: pass at the $corner corner, all [llength $rows] buses within limits"

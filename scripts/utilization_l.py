@@ -1,8 +1,11 @@
 # Utilization over the L-shaped core
 #
 # Run under OpenROAD's Python: openroad -python -exit scripts/utilization_l.py DATABASE.odb STAGE CSV
-# STAGE is floorplan, where the figure is held to its target, or placed, where it is reported.
+# STAGE is floorplan, where the figure is held to its target, or placed or routed, where it is
+# reported. After routing the standard cells include the clock tree and the repair buffers, and
+# the fill cells, decaps among them, are left out.
 
+import re
 import sys
 from pathlib import Path
 
@@ -13,6 +16,7 @@ import odb
 TARGET = 0.53
 TOLERANCE = 0.01
 PHYSICAL_FILL = ("FILLER", "DECAP")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 def polygon_area(points, dbu):
@@ -22,15 +26,24 @@ def polygon_area(points, dbu):
 
 
 def main(odb_path, stage, csv_path):
-    if stage not in ("floorplan", "placed"):
+    if stage not in ("floorplan", "placed", "routed"):
         raise RuntimeError(f"unknown stage {stage}")
     if not Path(odb_path).is_file():
         raise RuntimeError(f"no database {odb_path}")
     print(f"utilization-l: reading {odb_path} ({stage})", flush=True)
     db = odb.dbDatabase.create()
-    odb.read_db(db, odb_path)
+    if odb.read_db(db, odb_path) is None:
+        raise RuntimeError(f"cannot read {odb_path}")
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
+
+    # A routed stage must have routed signal nets
+    if stage == "routed":
+        routed_nets = sum(1 for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is not None)
+        fill = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(PHYSICAL_FILL))
+        if routed_nets == 0:
+            raise RuntimeError(f"{odb_path} has no routed signal net")
+        print(f"utilization-l: {routed_nets} routed signal nets, {fill} fill and decap cells left out")
 
     # L area from the die outline (three squares of side S) and from the core polygon inside it
     die_points = list(block.getDieAreaPolygon().getPoints())
@@ -56,13 +69,34 @@ def main(odb_path, stage, csv_path):
         counts[kind] += 1
     for kind in ("cells", "taps", "macros"):
         print(f"utilization-l:   {kind:7s} {counts[kind]:7d} {areas[kind]:10.1f} um2")
+
+    # Split the routed standard cells by the flow's instance names, for the record only
+    if stage == "routed":
+        groups = {}
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            name = master.getName()
+            if master.isBlock() or name.startswith(PHYSICAL_FILL + ("TAPCELL",)):
+                continue
+            if inst.getName().startswith(("clkbuf_", "clkload")):
+                group = "clock tree buffers and loads"
+            elif re.match(r"hold\d", inst.getName()):
+                group = "hold buffers"
+            elif BUFFER.match(name):
+                group = "other buffers and inverters"
+            else:
+                group = "logic and registers"
+            count, area = groups.get(group, (0, 0.0))
+            groups[group] = (count + 1, area + master.getWidth() * master.getHeight() / dbu / dbu)
+        for group, (count, area) in sorted(groups.items(), key=lambda item: -item[1][1]):
+            print(f"utilization-l:     {group:29s} {count:7d} {area:10.1f} um2")
     used = sum(areas.values())
     utilization = used / core_area
     print(f"utilization-l: {used:.1f} um2 over {core_area:.1f} um2 of core, {100 * utilization:.2f}% "
           f"({100 * used / outline_area:.2f}% of the outline)")
 
     passed = abs(utilization - TARGET) <= TOLERANCE + 1e-9
-    verdict = "reported" if stage == "placed" else "pass" if passed else "FAIL"
+    verdict = ("pass" if passed else "FAIL") if stage == "floorplan" else "reported"
     with open(csv_path, "w") as table:
         table.write("stage,side_um,core_area_um2,cell_area_um2,tap_area_um2,macro_area_um2,utilization_pct,"
                     "target_pct,tolerance_pct,result\n")
@@ -70,8 +104,8 @@ def main(odb_path, stage, csv_path):
                     f"{areas['macros']:.1f},{100 * utilization:.2f},{100 * TARGET:.0f},{100 * TOLERANCE:.1f},"
                     f"{verdict}\n")
 
-    if stage == "placed":
-        print(f"utilization-l: reported, {100 * utilization:.2f}% after placement")
+    if stage != "floorplan":
+        print(f"utilization-l: reported, {100 * utilization:.2f}% after {'placement' if stage == 'placed' else 'routing'}")
         return 0
     if not passed:
         print(f"utilization-l: FAIL, {100 * utilization:.2f}% at the floorplan is outside "
@@ -85,7 +119,7 @@ def main(odb_path, stage, csv_path):
 if __name__ == "__main__":
     try:
         if len(sys.argv) != 4:
-            raise RuntimeError("usage: utilization_l.py DATABASE.odb floorplan|placed CSV")
+            raise RuntimeError("usage: utilization_l.py DATABASE.odb floorplan|placed|routed CSV")
         status = main(*sys.argv[1:])
     except Exception as error:
         print(f"utilization-l: could not run: {error!r}")

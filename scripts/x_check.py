@@ -3,13 +3,16 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
-BENCH = Path(__file__).with_name("x_check_tb.sv")
+HERE = Path(__file__).parent
+BENCH = HERE / "x_check_tb.sv"
 MODELS = ["tb/models/kit_cells.sv", "tb/models/fakeram.sv"]
+MACRO_MODELS = ["tb/models/fakeram.sv"]
 KNOWN_LINE = re.compile(r"^x-check: |^\S+: \$finish called at \d+ \(\d+\w+\)$")
 
 
@@ -24,11 +27,41 @@ def source_line(found):
     return source.read_text().splitlines()[int(found.group(2)) - 1].strip()
 
 
-def compile_design(files, include_dirs, output, work):
+def run_step(command, log_file, timeout, **options):
+    log(f"running {Path(command[0]).name}, log in {log_file}")
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=timeout, **options)
+    except subprocess.TimeoutExpired:
+        log(f"FAIL, {Path(command[0]).name} timed out after {timeout} s")
+        sys.exit(2)
+    Path(log_file).write_text(result.stdout)
+    if result.returncode != 0:
+        print(result.stdout[-3000:])
+        log(f"FAIL, {Path(command[0]).name} exited with {result.returncode}")
+        sys.exit(2)
+
+
+def netlist_files(args, work):
+    # Write the database's netlist and zero-delay models of the cells that it uses
+    missing = [name for name in [args.odb, *args.liberty, *MACRO_MODELS] if not Path(name).is_file()]
+    if missing:
+        log(f"FAIL, missing files: {' '.join(missing)}")
+        sys.exit(2)
+    run_step(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
+              str(HERE / "scan_netlist.tcl")], work / "netlist.log", args.timeout,
+             env={**os.environ, "CHECK_ODB": args.odb, "CHECK_OUT": str(work)})
+    run_step([sys.executable, str(HERE / "cell_models.py"), str(work / "cells.v"), str(work / "cells.txt"),
+              *args.liberty], work / "cell_models.log", args.timeout)
+    log(f"netlist of {args.odb}, cell models from {len(args.liberty)} Liberty files")
+    return [str(work / "cells.v"), *MACRO_MODELS, str(work / "netlist.v")]
+
+
+def compile_design(files, include_dirs, output, work, timeout):
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "x_check_tb", "-o", str(output)]
     command += [f"-I{directory}" for directory in include_dirs] + files
     log(f"compiling {len(files)} files with Icarus Verilog")
-    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     (work / "compile.log").write_text(result.stdout + result.stderr)
     lines = (result.stdout + result.stderr).splitlines()
 
@@ -44,7 +77,7 @@ def compile_design(files, include_dirs, output, work):
             found = re.match(r"^(\S+?):(\d+): ((?:error|syntax error|sorry).*)$", line)
             if found and "constant selects" not in line:
                 log(f"does not parse: {found.group(1)} line {found.group(2)}: {source_line(found)} ({found.group(3)})")
-        log(f"FAIL, Icarus Verilog could not compile the RTL (exit {result.returncode}), see {work / 'compile.log'}")
+        log(f"FAIL, Icarus Verilog could not compile the design (exit {result.returncode}), see {work / 'compile.log'}")
         sys.exit(2)
 
 
@@ -53,36 +86,52 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE")
+    parser.add_argument("--odb", help="simulate the netlist of this database instead of the RTL")
+    parser.add_argument("--liberty", nargs="+", default=[], help="Liberty files of the netlist's cells")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
     work = Path(args.out)
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads(Path(args.design).read_text())
-    files = list(design["files"])
-    for replacement in args.replace:
-        original, substitute = replacement.split("=", 1)
-        if original not in files:
-            log(f"FAIL, {original} is not a design file")
+    if args.odb:
+        if args.replace or not args.liberty:
+            log("FAIL, a netlist run takes --liberty and no --replace")
             sys.exit(2)
-        files[files.index(original)] = substitute
-        log(f"{original} replaced by {substitute}")
-    missing = [name for name in MODELS + files + [str(BENCH)] if not Path(name).exists()]
-    if missing:
-        log(f"FAIL, missing files: {' '.join(missing)}")
-        sys.exit(2)
+        if not BENCH.exists():
+            log(f"FAIL, missing files: {BENCH}")
+            sys.exit(2)
+        sources = netlist_files(args, work)
+        include_dirs = []
+    else:
+        design = json.loads(Path(args.design).read_text())
+        files = list(design["files"])
+        for replacement in args.replace:
+            original, substitute = replacement.split("=", 1)
+            if original not in files:
+                log(f"FAIL, {original} is not a design file")
+                sys.exit(2)
+            files[files.index(original)] = substitute
+            log(f"{original} replaced by {substitute}")
+        missing = [name for name in MODELS + files + [str(BENCH)] if not Path(name).exists()]
+        if missing:
+            log(f"FAIL, missing files: {' '.join(missing)}")
+            sys.exit(2)
 
-    # Concurrent assertions are left out, since Icarus cannot run them
-    for name in files:
-        for number, line in enumerate(Path(name).read_text().splitlines(), 1):
-            if re.search(r"\bassert\s+property\b", line):
-                log(f"note: {name} line {number}: concurrent assertion left out")
+        # Concurrent assertions are left out, since Icarus cannot run them
+        for name in files:
+            for number, line in enumerate(Path(name).read_text().splitlines(), 1):
+                if re.search(r"\bassert\s+property\b", line):
+                    log(f"note: {name} line {number}: concurrent assertion left out")
+        sources = MODELS + files
+        include_dirs = design.get("inc", [])
 
     # Compile and run
     image = work / "x_check.vvp"
-    compile_design([str(BENCH)] + MODELS + files, design.get("inc", []), image, work)
-    log("running the reset sequence")
+    compile_design([str(BENCH)] + sources, include_dirs, image, work, args.timeout)
+    log(f"running the reset sequence on the {'netlist' if args.odb else 'RTL'}")
     try:
-        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=600)
+        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         log("FAIL, the simulation timed out")
         sys.exit(2)

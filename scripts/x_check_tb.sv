@@ -158,8 +158,17 @@ module x_check_tb;
   int core_after_release = 0;
   int tx_after_release = 0;
 
-  task automatic report_unknown(input string name, input string value);
+  // Count the unknown samples of each output, named on its first unknown sample
+  localparam int OUTPUTS = 16;
+  string output_names [OUTPUTS];
+  int    output_unknown [OUTPUTS];
+
+  initial foreach (output_unknown[index]) output_unknown[index] = 0;
+
+  task automatic report_unknown(input int index, input string name, input string value);
     unknown_count++;
+    output_names[index] = name;
+    output_unknown[index]++;
     if (unknown_count <= 40)
       $display("x-check: UNKNOWN %s = %s at %0.3f ns", name, value, $realtime);
   endtask
@@ -169,10 +178,10 @@ module x_check_tb;
       core_after_release++;
       if (core_after_release > SETTLE_EDGES) begin
         core_checks++;
-        if ($isunknown(axis_stim_tready)) report_unknown("axis_stim_tready", $sformatf("%b", axis_stim_tready));
-        if ($isunknown(axis_exp_tready)) report_unknown("axis_exp_tready", $sformatf("%b", axis_exp_tready));
-        if ($isunknown(reg_ack)) report_unknown("reg_ack", $sformatf("%b", reg_ack));
-        if ($isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out));
+        if ($isunknown(axis_stim_tready)) report_unknown(0, "axis_stim_tready", $sformatf("%b", axis_stim_tready));
+        if ($isunknown(axis_exp_tready)) report_unknown(1, "axis_exp_tready", $sformatf("%b", axis_exp_tready));
+        if ($isunknown(reg_ack)) report_unknown(2, "reg_ack", $sformatf("%b", reg_ack));
+        if ($isunknown(scan_out)) report_unknown(3, "scan_out", $sformatf("%b", scan_out));
       end
     end
   end
@@ -182,18 +191,18 @@ module x_check_tb;
       tx_after_release++;
       if (tx_after_release > SETTLE_EDGES) begin
         tx_checks++;
-        if ($isunknown(rmmi_tx0_burst)) report_unknown("rmmi_tx0_burst", $sformatf("%b", rmmi_tx0_burst));
-        if ($isunknown(rmmi_tx1_burst)) report_unknown("rmmi_tx1_burst", $sformatf("%b", rmmi_tx1_burst));
-        if ($isunknown(rmmi_tx2_burst)) report_unknown("rmmi_tx2_burst", $sformatf("%b", rmmi_tx2_burst));
-        if ($isunknown(rmmi_tx3_burst)) report_unknown("rmmi_tx3_burst", $sformatf("%b", rmmi_tx3_burst));
-        if ($isunknown(rmmi_tx0_kflag)) report_unknown("rmmi_tx0_kflag", $sformatf("%b", rmmi_tx0_kflag));
-        if ($isunknown(rmmi_tx1_kflag)) report_unknown("rmmi_tx1_kflag", $sformatf("%b", rmmi_tx1_kflag));
-        if ($isunknown(rmmi_tx2_kflag)) report_unknown("rmmi_tx2_kflag", $sformatf("%b", rmmi_tx2_kflag));
-        if ($isunknown(rmmi_tx3_kflag)) report_unknown("rmmi_tx3_kflag", $sformatf("%b", rmmi_tx3_kflag));
-        if ($isunknown(rmmi_tx0_data)) report_unknown("rmmi_tx0_data", $sformatf("%b", rmmi_tx0_data));
-        if ($isunknown(rmmi_tx1_data)) report_unknown("rmmi_tx1_data", $sformatf("%b", rmmi_tx1_data));
-        if ($isunknown(rmmi_tx2_data)) report_unknown("rmmi_tx2_data", $sformatf("%b", rmmi_tx2_data));
-        if ($isunknown(rmmi_tx3_data)) report_unknown("rmmi_tx3_data", $sformatf("%b", rmmi_tx3_data));
+        if ($isunknown(rmmi_tx0_burst)) report_unknown(4, "rmmi_tx0_burst", $sformatf("%b", rmmi_tx0_burst));
+        if ($isunknown(rmmi_tx1_burst)) report_unknown(5, "rmmi_tx1_burst", $sformatf("%b", rmmi_tx1_burst));
+        if ($isunknown(rmmi_tx2_burst)) report_unknown(6, "rmmi_tx2_burst", $sformatf("%b", rmmi_tx2_burst));
+        if ($isunknown(rmmi_tx3_burst)) report_unknown(7, "rmmi_tx3_burst", $sformatf("%b", rmmi_tx3_burst));
+        if ($isunknown(rmmi_tx0_kflag)) report_unknown(8, "rmmi_tx0_kflag", $sformatf("%b", rmmi_tx0_kflag));
+        if ($isunknown(rmmi_tx1_kflag)) report_unknown(9, "rmmi_tx1_kflag", $sformatf("%b", rmmi_tx1_kflag));
+        if ($isunknown(rmmi_tx2_kflag)) report_unknown(10, "rmmi_tx2_kflag", $sformatf("%b", rmmi_tx2_kflag));
+        if ($isunknown(rmmi_tx3_kflag)) report_unknown(11, "rmmi_tx3_kflag", $sformatf("%b", rmmi_tx3_kflag));
+        if ($isunknown(rmmi_tx0_data)) report_unknown(12, "rmmi_tx0_data", $sformatf("%b", rmmi_tx0_data));
+        if ($isunknown(rmmi_tx1_data)) report_unknown(13, "rmmi_tx1_data", $sformatf("%b", rmmi_tx1_data));
+        if ($isunknown(rmmi_tx2_data)) report_unknown(14, "rmmi_tx2_data", $sformatf("%b", rmmi_tx2_data));
+        if ($isunknown(rmmi_tx3_data)) report_unknown(15, "rmmi_tx3_data", $sformatf("%b", rmmi_tx3_data));
       end
     end
   end
@@ -205,6 +214,9 @@ module x_check_tb;
     repeat (RUN_CORE_CYCLES) @(posedge core_clk);
     $display("x-check: %0d core_clk samples and %0d tx_clk samples after reset, %0d unknown values",
              core_checks, tx_checks, unknown_count);
+    foreach (output_unknown[index])
+      if (output_unknown[index] != 0)
+        $display("x-check: %s unknown in %0d samples", output_names[index], output_unknown[index]);
     if (core_checks == 0 || tx_checks == 0)
       $display("x-check: FAIL, no samples taken");
     else if (unknown_count != 0)

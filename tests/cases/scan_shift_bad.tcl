@@ -1,6 +1,6 @@
 # Scan chain with one flip-flop bypassed
 
-read_db $::env(PLACED_ODB)
+read_db $::env(NETLIST_ODB)
 set block [ord::get_db_block]
 
 # Find the scan flip-flop whose SI a net reaches, through buffers
