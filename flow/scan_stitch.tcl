@@ -75,25 +75,54 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Take the chains of placement apart again once the clock tree is built
+# Take the chains of placement apart again once the clock tree is built. Placement may have
+# buffered a scan net, so every buffer and lockup latch left without a load is removed with its
+# output net, back to the flip-flop that drives the chain.
 if {$scan_order eq "tree"} {
+  set scan_nets {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      [$inst findITerm SI] disconnect
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend scan_nets [$si getNet]
+      }
+      $si disconnect
     }
   }
   set removed 0
-  foreach inst [$block getInsts] {
-    if {[string match scan_lockup_* [$inst getName]]} {
-      set net [[$inst findITerm Q] getNet]
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+  set latches 0
+  foreach net [lsort -unique $scan_nets] {
+    while {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
         odb::dbNet_destroy $net
+        break
       }
-      incr removed
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match scan_lockup_* [$inst getName]]} {
+        set input [[$inst findITerm D] getNet]
+        incr latches
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        set input [[$inst findITerm A] getNet]
+        incr removed
+      } else {
+        break
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$input eq "NULL"} {
+        break
+      }
+      set net $input
     }
   }
-  puts "scan: chains of placement taken apart, $removed lockup latches removed"
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      error "scan: [$inst getName] still drives a load after the chains were taken apart"
+    }
+  }
+  puts "scan: chains of placement taken apart, $latches lockup latches and $removed buffers removed"
 }
 
 # Serpentine position of a point in bands of 40 rows
@@ -159,9 +188,9 @@ if {$scan_order eq "tree"} {
 }
 
 # Cut into chains of equal length. A cut never falls exactly between two trees, so that every
-# pair of neighbouring trees is joined by one lockup latch. A chain must not end on a
-# synchronizer's first stage either, so such an end trades places with the nearest flip-flop
-# before it.
+# pair of neighbouring trees is joined by one lockup latch. A chain ends on a flip-flop with a
+# synchronous reset, so that scan_out is known after reset in func, and never on a synchronizer's
+# first stage. Another end trades places with the nearest such flip-flop of its tree before it.
 set length [expr {int(ceil([llength $ordered] / double($chain_count)))}]
 set cuts {0}
 for {set chain 1} {$chain < $chain_count} {incr chain} {
@@ -176,10 +205,21 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
   set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match *first_stage* [[lindex $members $index 1] getName]]} {
+  set end_root [lindex $members $last 0]
+  set found 0
+  for {set index $last} {$index > 0 && [lindex $members $index 0] eq $end_root} {incr index -1} {
+    set name [[lindex $members $index 1] getName]
+    if {[string match {*$_SDFF*} $name] && ![string match *first_stage* $name]} {
+      set found 1
       break
     }
+  }
+  if {!$found} {
+    set index $last
+    if {[string match *first_stage* [[lindex $members $index 1] getName]]} {
+      error "scan: chain $chain would end on a synchronizer's first stage"
+    }
+    puts "scan: chain $chain ends on a flip-flop without a reset"
   }
   if {$index != $last} {
     set end [lindex $members $last]
