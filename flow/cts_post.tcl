@@ -56,6 +56,55 @@ foreach inst $delay_buffers {
 }
 puts "cts: [llength $delay_buffers] delay buffers taken out"
 
+# Take out the first buffer below each clock gate whose branch has two levels of buffers, and drive
+# the second level from an ICGx5. The tree builder puts a buffer at the root of every gated net, so
+# the 23 CPort table entries, with 66 flip-flops each, arrived 30 to 40 ps after every other sink of
+# core_clk and set its skew.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set output [[$buffer findITerm Y] getNet]
+  set below {}
+  set two_levels 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend below $iterm
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set two_levels 1
+      }
+    }
+  }
+  if {!$two_levels} {
+    continue
+  }
+  foreach iterm $below {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $inst swapMaster $gate_master
+  incr bypassed
+}
+puts "cts: $bypassed clock gates drive their branch without a root buffer"
+
 # Hang each SRAM on the register tree through a buffer of its own, beside the nearest leaf buffer
 # and fed from the same net, so that the macro arrives just ahead of the flip-flops around it and
 # its 50 ps input hold is eased. Hung straight on a tree net, two macros of 25 fF each slowed a
@@ -121,6 +170,122 @@ set_propagated_clock [all_clocks]
 # With both modes in one SDC, a lockup latch's borrowed time otherwise reaches the next tree's
 # scan input under the one-period crossing limit, and repair chases 830 ps that never occur.
 set_false_path -from [get_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}] -to [get_pins */SI]
+estimate_parasitics -placement
+
+# Find the flip-flop and macro clock pins below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Hang a clock gate one level higher in the tree when its sinks arrive more than 25 ps after the
+# mean of their clock. A gate sits at a leaf of the tree with two buffer levels below it, so the
+# 23 CPort table entries reached 366 ps against a mean of 316 ps, which alone set core_clk's skew.
+set raised 0
+set clock_of {}
+set mean_of {}
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    dict set clock_of [get_full_name $pin] $clock
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  dict set mean_of $clock [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set latest 0.0
+  set clock ""
+  foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
+    set pin [get_pins $sink]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    if {$clock eq "" && [dict exists $clock_of [get_full_name $pin]]} {
+      set clock [dict get $clock_of [get_full_name $pin]]
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$clock eq "" || $latest <= [dict get $mean_of $clock] + 25.0 || $driver eq ""
+      || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  incr raised
+}
+puts "cts: $raised clock gates hung one level higher"
+estimate_parasitics -placement
+
+# Pad a leaf whose sinks arrive more than 30 ps before the mean of their clock with one BUFx4 ahead
+# of its buffer. On r06's placement one synchronizer stage of the transmit FIFO sat 18 ps before
+# every other core_clk sink.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set padded {}
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[get_property $pin arrival_max_rise] >= $mean - 30.0} {
+      continue
+    }
+    set sink [sta::sta_to_db_pin $pin]
+    set leaf ""
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || [lsearch -exact $padded $leaf] >= 0} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master clkpad_[llength $padded]]
+    $pad setLocation {*}[$leaf getLocation]
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block clknet_pad_[llength $padded]]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $parent
+    [$pad findITerm Y] connect $pad_net
+    $input disconnect
+    $input connect $pad_net
+    lappend padded $leaf
+    puts "cts: [$leaf getName] padded, its sink [get_full_name $pin] arrived at [format %.1f [get_property $pin arrival_max_rise]] ps"
+  }
+}
+global_connect
 estimate_parasitics -placement
 
 puts "cts: before repair"
