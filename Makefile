@@ -9,13 +9,14 @@ RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SIM_MODELS  := tb/models/kit_cells.sv tb/models/fakeram.sv
 
-.PHONY: all lint bench model check ci-flow early signoff views clean help
+.PHONY: all lint bench bench-misses model check ci-flow early signoff views clean help
 
 all: check
 
 help:
 	@echo "make lint      Verilator lint of the RTL"
 	@echo "make bench     every bench run on the RTL (signoff design,bench)"
+	@echo "make bench-misses  the bench runs that fail on the frozen RTL, each listed in signoff/pending"
 	@echo "make model     Murphi models of the link protocol and the replay pipeline"
 	@echo "make check     the CI test: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts"
@@ -32,6 +33,22 @@ bench:
 # the CI test
 check:
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci_check.sh
+
+# Bench runs that fail on the frozen RTL, each a listed miss in signoff/pending. The target fails
+# while any of them fails.
+BENCH_MISSES = test=bad_same_cycle
+MISSES_OUT   = $(BUILD)/bench_misses
+
+bench-misses:
+	@mkdir -p $(MISSES_OUT)
+	verilator --binary --build-jobs 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Itb -Imodel -Irtl --top-module shumen_ule_tb --Mdir $(MISSES_OUT)/obj \
+	  -o bench $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(MISSES_OUT)/build.log 2>&1 || { tail -20 $(MISSES_OUT)/build.log; exit 1; }
+	@failed=0; for run in $(BENCH_MISSES); do \
+	  $(MISSES_OUT)/obj/bench +$$run +period_ns=0.8333 > $(MISSES_OUT)/$$run.log 2>&1; \
+	  if [ "$$(tail -1 $(MISSES_OUT)/$$run.log)" = "BENCH PASS" ]; then echo "bench-misses: $$run passes"; \
+	  else grep -E "ERROR|FAIL" $(MISSES_OUT)/$$run.log | head -5; echo "bench-misses: $$run FAILS, a listed miss"; failed=1; fi; \
+	done; exit $$failed
 
 # protocol models
 model:

@@ -8,7 +8,7 @@ fix now in the Shumen-ULE design plan (or the reason for none), and the run,
 assertion, model or script that covers it. R1 to R14 come from the review of
 the architecture and S1 to S4 from a second reading of the plan. M1 to M7 are
 the counterexamples that the protocol models found later, and the models now
-contain the fixes. W1 is a weakness of the receive buffer that is still open.
+contain the fixes. W1, a suspected weakness of the receive buffer, was not reproduced by its directed run.
 The runs, assertions, models and scripts are described in the design plan
 (Verification).
 
@@ -256,6 +256,10 @@ The runs, assertions, models and scripts are described in the design plan
        reader has not finished, so a frame within its credit is dropped as
        full (cause 5).
      - moderate
-     - Open. No payload is lost, because the drop raises a NAC and the
-       device's replay delivers the frame.
-     - None yet
+     - Not reproduced. Credit comes back only when the compare takes a
+       frame's last beat, and the reader frees a row once it has fetched
+       it, so in every case tried the write side stayed at least 253 rows
+       from an unfinished row, against 256 for a refusal.
+     - Bench ``buffer_rows``: six cases at zero credit, with the compare
+       held and a 4 us stall, no NAC, no drop, every segment in order. The
+       same run fails on a copy of the RTL that refuses rows at 252.

@@ -181,6 +181,9 @@ module shumen_ule_tb;
   bit track_capture = 0;
   real group_capture [int];
   int group_lanes [int];
+  int skew_limit = 8;
+  real burst_spread = 0.0;
+  int burst_late_lane = 0;
 
   function automatic void make_group();
     pair_t group [8];
@@ -266,7 +269,7 @@ module shumen_ule_tb;
       marker_time[lane] = first_slot[lane] + pad[lane] * symbol_time[lane];
     end
 
-    // hold the spread to the eight symbols of the deskew budget
+    // hold the spread to the eight symbols of the deskew budget, or to the run's own limit
     if (offset[0] < 0) begin
       for (int pass = 0; pass < 4; pass++) begin
         earliest = marker_time[0];
@@ -280,12 +283,27 @@ module shumen_ule_tb;
             late_lane = lane;
           end
         end
-        if (latest - earliest > 8.0 * symbol_time[late_lane] + 0.001 && pad[late_lane] > 0) begin
+        if (latest - earliest > skew_limit * symbol_time[late_lane] + 0.001 && pad[late_lane] > 0) begin
           pad[late_lane]--;
           marker_time[late_lane] = marker_time[late_lane] - symbol_time[late_lane];
         end
       end
     end
+
+    // record the spread the markers go out with
+    earliest = marker_time[0];
+    latest = marker_time[0];
+    late_lane = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (marker_time[lane] < earliest)
+        earliest = marker_time[lane];
+      if (marker_time[lane] > latest) begin
+        latest = marker_time[lane];
+        late_lane = lane;
+      end
+    end
+    burst_spread = (latest - earliest) / symbol_time[late_lane];
+    burst_late_lane = late_lane;
 
     for (int lane = 0; lane < LANES; lane++) begin
       repeat (pad[lane])
@@ -3044,6 +3062,451 @@ module shumen_ule_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: receive buffer rows at the credit limit
+
+  localparam int FRAME_CAUSE_FULL = 5;
+
+  function automatic int device_credit(int tc);
+    return (device.credit_limit[tc] - device.units_sent[tc]) & (CREDIT_MODULO - 1);
+  endfunction
+
+  // The device fills its credit exactly with frames of whole units, then sends one more frame
+  // each time a segment frees units. The compare stops at one beat of every segment, so that the
+  // reader holds its rows while the frames that the freed units allow arrive.
+  task automatic row_limit_case(input string name, input int tc, input int length, input int extra,
+                                input int pause_beat, input real first_stall_ns, input real stall_ns);
+    int nacs;
+    int bad_before;
+    int bad_after;
+    int drops_before;
+    int available;
+    int lowest;
+    int full_frames;
+    int rest;
+    int frames;
+    int stalls;
+    longint done_target;
+    packet held;
+    real stall;
+    real start;
+    real stall_start;
+
+    note($sformatf("%s: %0d-byte TC%0d frames, compare held at beat %0d", name, length, tc, pause_beat));
+    nacs = device.nacs_received;
+    read_counter(CNT_RX_FRAMES_BAD, bad_before);
+    collect_events();
+    drops_before = count_events(EV_CRC_ERROR, FRAME_CAUSE_FULL);
+    exp_pause_beat = pause_beat;
+
+    // whole frames, then one frame of the units left over, then one per freed segment
+    available = device_credit(tc);
+    full_frames = available / units_of(length);
+    rest = available - full_frames * units_of(length);
+    frames = full_frames + (rest != 0) + extra;
+    for (int index = 0; index < full_frames; index++)
+      void'(device.send(rx_packet(tc, length)));
+    if (rest != 0)
+      void'(device.send(rx_packet(tc, rest * CREDIT_BYTES)));
+    for (int index = 0; index < extra; index++)
+      void'(device.send(rx_packet(tc, length)));
+    note($sformatf("%s: %0d units of credit, %0d frames", name, available, frames));
+
+    done_target = exp_done + frames;
+    lowest = available;
+    stall = first_stall_ns;
+    stalls = 0;
+    start = $realtime;
+    while (exp_done < done_target && $realtime - start < 40000.0) begin
+
+      // wait for the compare to reach the pause beat of the next segment
+      while (!(exp_packet != null && exp_beat == pause_beat) && exp_done < done_target && $realtime - start < 40000.0) begin
+        @(posedge core_clk);
+        if (device_credit(tc) < lowest)
+          lowest = device_credit(tc);
+      end
+      if (exp_done >= done_target || exp_packet == null)
+        break;
+
+      // hold it while the device spends the credit that the segment before freed
+      held = exp_packet;
+      stall_start = $realtime;
+      while ($realtime - stall_start < stall) begin
+        @(posedge core_clk);
+        if (device_credit(tc) < lowest)
+          lowest = device_credit(tc);
+      end
+      stall = stall_ns;
+      stalls++;
+
+      // let this segment run to its end, then hold the next one again
+      exp_pause_beat = -1;
+      while (exp_packet == held && exp_beat <= pause_beat)
+        @(posedge core_clk);
+      exp_pause_beat = pause_beat;
+    end
+    exp_pause_beat = -1;
+    wait_quiet(8000.0, name, 1'b1);
+
+    read_counter(CNT_RX_FRAMES_BAD, bad_after);
+    collect_events();
+    if (lowest != 0)
+      report_error($sformatf("%s: the device kept %0d units of credit, so the limit was never reached", name, lowest));
+    if (stalls == 0)
+      report_error($sformatf("%s: the compare never stopped at beat %0d", name, pause_beat));
+    if (device.nacs_received != nacs)
+      report_error($sformatf("%s: %0d NACs for frames within the credit", name, device.nacs_received - nacs));
+    if (bad_after != bad_before)
+      report_error($sformatf("%s: RX_FRAMES_BAD rose by %0d for frames within the credit", name, bad_after - bad_before));
+    if (count_events(EV_CRC_ERROR, FRAME_CAUSE_FULL) != drops_before)
+      report_error($sformatf("%s: %0d frames within the credit dropped as full (cause 5)", name,
+                             count_events(EV_CRC_ERROR, FRAME_CAUSE_FULL) - drops_before));
+    note($sformatf("%s: %0d segments held, lowest device credit %0d units, %0d NACs, RX_FRAMES_BAD +%0d",
+                   name, stalls, lowest, device.nacs_received - nacs, bad_after - bad_before));
+  endtask
+
+  task automatic test_buffer_rows();
+    rx_cports = '{1, 6};
+    enable_cport_list();
+    burst_open_skewed(0, 3, 8, 5);
+    settle_transmit();
+
+    // Maximum frames are 144 symbols, nine whole units, so every row of the buffer is credited.
+    // A segment held before its first beat leaves the reader at its earliest row.
+    row_limit_case("long stall", 0, 288, 6, 0, 4000.0, 150.0);
+    row_limit_case("first beat", 1, 288, 6, 1, 1500.0, 150.0);
+    row_limit_case("row boundary", 0, 288, 6, 2, 1500.0, 150.0);
+    row_limit_case("mid row", 1, 288, 6, 3, 1500.0, 150.0);
+    row_limit_case("one-unit frames", 0, 32, 12, 0, 1500.0, 30.0);
+    row_limit_case("two-unit frames", 1, 64, 12, 1, 1500.0, 40.0);
+
+    check_totals(1'b1, 1'b1, 0);
+    expect_counter(CNT_RX_FRAMES_BAD, 0);
+    expect_counter(CNT_NAC_SENT, 0);
+    expect_counter(CNT_RX_DUPLICATES, 0);
+    expect_events(EV_CRC_ERROR, -1, 0, 0, "CRC_ERROR");
+    expect_register(REG_EVENT_LOST, 32'h0, "EVENT_LOST");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: two bad frames with results in one cycle
+
+  localparam pair_t SYMBOL_ERROR_PAIR = '{first_k: 1'b1, first: ESC_PA, second_k: 1'b0, second: 8'h02};
+
+  function automatic pair_queue_t random_frame(int tc, int fsn, int symbols);
+    logic [7:0] payload [$];
+    for (int index = 0; index < 2 * symbols; index++)
+      payload.push_back(8'(rng.next()));
+    return build_data_frame(tc, fsn, payload);
+  endfunction
+
+  // put PA symbols on the device's line from position 0 of the next group
+  task automatic line_inject(input pair_queue_t pairs);
+    int waited;
+    device.pause = 1;
+    waited = 0;
+    while (device.current.size() != 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    device.current_frame = null;
+    device.current = pairs;
+    waited = 0;
+    while (device.current.size() != 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (device.current.size() != 0)
+      report_error("injected symbols never left the device");
+    device.pause = 0;
+  endtask
+
+  task automatic bad_pair_case(input string name, input pair_queue_t pairs);
+    int bad_before;
+    int bad_after;
+    int nacs;
+    int logged;
+    nacs = device.nacs_received;
+    read_counter(CNT_RX_FRAMES_BAD, bad_before);
+    collect_events();
+    logged = events.size();
+    line_inject(pairs);
+    wait_ns(400.0);
+    read_counter(CNT_RX_FRAMES_BAD, bad_after);
+    collect_events();
+    if (bad_after - bad_before != 2)
+      report_error($sformatf("%s: RX_FRAMES_BAD rose by %0d for 2 bad frames", name, bad_after - bad_before));
+    else
+      note($sformatf("%s: RX_FRAMES_BAD rose by 2", name));
+    if (device.nacs_received - nacs != 1)
+      report_error($sformatf("%s: %0d NACs for one error episode, expected 1", name, device.nacs_received - nacs));
+    note($sformatf("%s: %0d events logged", name, events.size() - logged));
+
+    // an accepted frame of each class ends the episode
+    void'(device.send(rx_packet(0, 40)));
+    void'(device.send(rx_packet(1, 40)));
+    wait_quiet(4000.0, name, 1'b1);
+  endtask
+
+  task automatic test_bad_same_cycle();
+    pair_queue_t pairs;
+    rx_cports = '{3};
+    enable_cport_list();
+    set_profile(1'b0, 0, 1'b0);
+    burst_open_skewed(0, 3, 8, 5);
+    settle_transmit();
+    for (int index = 0; index < 4; index++)
+      void'(device.send(rx_packet(index % 2, 60)));
+    wait_quiet(4000.0, "warm-up", 1'b1);
+
+    // control: the CRC symbol at an odd position, the symbol error in the next core word
+    note("CRC error, symbol error in the next core word");
+    pairs = random_frame(0, device.next_fsn[0], 6);
+    pairs[pairs.size() - 1] = data_pair(pair_value(pairs[pairs.size() - 1]) ^ 16'h0100);
+    pairs.push_front(FILLER_PAIR);
+    pairs.push_back(SYMBOL_ERROR_PAIR);
+    bad_pair_case("CRC error and symbol error one cycle apart", pairs);
+
+    // the CRC symbol at PA position 8, the symbol error beside it at 9
+    note("CRC error, symbol error in the same core word");
+    pairs = random_frame(0, device.next_fsn[0], 6);
+    pairs[pairs.size() - 1] = data_pair(pair_value(pairs[pairs.size() - 1]) ^ 16'h0100);
+    pairs.push_back(SYMBOL_ERROR_PAIR);
+    bad_pair_case("CRC error and symbol error in one cycle", pairs);
+
+    // a good TC1 frame five FSNs ahead, the symbol error beside its CRC symbol
+    note("out-of-sequence TC1 frame, symbol error in the same core word");
+    pairs = random_frame(1, (device.next_fsn[1] + 5) % FSN_MODULO, 6);
+    pairs.push_back(SYMBOL_ERROR_PAIR);
+    bad_pair_case("out-of-sequence frame and symbol error in one cycle", pairs);
+
+    // a SOF at PA position 4 cuts a TC0 frame, and a symbol error at 5 cuts the new one
+    note("frame cut by a SOF, new frame cut by a symbol error in the same core word");
+    pairs = random_frame(0, device.next_fsn[0], 3);
+    while (pairs.size() > 4)
+      void'(pairs.pop_back());
+    pairs.push_back(control_pair(dl_code(TYPE_SOF, 5'd0)));
+    pairs.push_back(SYMBOL_ERROR_PAIR);
+    bad_pair_case("two cut frames in one cycle", pairs);
+
+    wait_quiet(4000.0, "bad frames in one cycle");
+    check_totals(1'b1, 1'b1, 0);
+    expect_register(REG_EVENT_LOST, 32'h0, "EVENT_LOST");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: transmit reset during a replayed frame
+
+  task automatic replay_hold_case(input int delay);
+    int fsn [2];
+    int frames [2];
+    int copies [2];
+    int sofs;
+    int mark;
+    int cut;
+    int others;
+    note($sformatf("tx_rst_n %0d core cycles after the replayed TC1 frame reaches the lanes", delay));
+    wait_idle_lanes();
+    device.withhold_afc = 1;
+    for (int tc = 0; tc < 2; tc++) begin
+      fsn[tc] = device.receive_fsn[tc];
+      frames[tc] = device.frames_received[tc];
+    end
+    stim_queue.push_back(make_packet(1, 288, 0, 1'b1));
+    stim_queue.push_back(make_packet(0, 288, 0, 1'b1));
+    wait_frames(1, frames[1] + 1);
+    wait_frames(0, frames[0] + 1);
+    wait_idle_lanes();
+
+    // a NAC starts the replay of both frames, TC1 first
+    sofs = device.sofs_seen;
+    device.nac_group = -1;
+    device.force_nac_position = 0;
+    wait_sofs(sofs + 1);
+    if (device.sofs_seen == sofs)
+      report_error("the replayed TC1 frame never reached the lanes");
+    repeat (delay)
+      @(posedge core_clk);
+    if (device.parser.state == 0)
+      report_error($sformatf("the replayed TC1 frame had left the lanes before tx_rst_n (delay %0d)", delay));
+    cut = tx_cut_frames;
+    pulse_resets(1'b0, 1'b1, 4'h0);
+    mark = device.host_log.size();
+    settle_transmit();
+    wait_ns(1200.0);
+
+    // the release replays both frames whole, TC1 first, and nothing else
+    copies = '{0, 0};
+    others = 0;
+    for (int index = mark; index < device.host_log.size(); index++) begin
+      if (device.host_log[index].kind != FRAME_DATA)
+        continue;
+      if (device.host_log[index].replayed && device.host_log[index].fsn == fsn[device.host_log[index].tc])
+        copies[device.host_log[index].tc]++;
+      else
+        others++;
+    end
+    if (tx_cut_frames != cut + 1)
+      report_error($sformatf("%0d frames cut on the lanes by tx_rst_n, expected the replayed one", tx_cut_frames - cut));
+    if (copies[1] != 1 || copies[0] != 1 || others != 0)
+      report_error($sformatf("after tx_rst_n: TC1 FSN %0d sent %0d times, TC0 FSN %0d %0d times, %0d other data frames",
+                             fsn[1], copies[1], fsn[0], copies[0], others));
+    else if (record_text(first_data_after(mark)) != $sformatf("TC1 FSN %0d (replay)", fsn[1]))
+      report_error($sformatf("first frame after tx_rst_n is %s", record_text(first_data_after(mark))));
+    else
+      note($sformatf("replay after tx_rst_n: TC1 FSN %0d and TC0 FSN %0d whole, once each", fsn[1], fsn[0]));
+
+    // acknowledge both frames
+    device.withhold_afc = 0;
+    device.afc_request = '{1, 1};
+    wait_quiet(4000.0, "replay hold");
+  endtask
+
+  task automatic test_replay_hold();
+    rx_cports = '{2};
+    enable_cport_list();
+    device.replays_allowed = 1;
+    burst_open_skewed(0, 2, 5, 1);
+    settle_transmit();
+    for (int delay = 0; delay <= 30; delay += 10)
+      replay_hold_case(delay);
+    device.replays_allowed = 0;
+    wait_quiet(4000.0, "replay hold");
+    check_totals(1'b1, 1'b1, 0);
+    expect_counter(CNT_RX_FRAMES_BAD, 0);
+    collect_events();
+    expect_register(REG_EVENT_LOST, 32'h0, "EVENT_LOST");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: lane skew at and beyond the deskew budget
+
+  int skew_flushes = 0;
+  real skew_lowest_rate = 0.0;
+  real skew_widest = 0.0;
+
+  // One burst with the given lane latest. It must either arrive whole, every group counted in
+  // RX_SYMBOLS, or be given up by the marker timeout with nothing passed on.
+  task automatic skew_burst(input int late, input int symbols, input string state_name, output bit flushed);
+    int skew [LANES];
+    int offset [LANES];
+    int flushes_before;
+    int flushes_after;
+    int groups_start;
+    longint symbols_start;
+    longint symbols_end;
+    longint window_start;
+    longint window_end;
+    real time_start;
+    real time_end;
+    real rate;
+
+    skew[late] = symbols;
+    skew[(late + 1) % LANES] = 0;
+    skew[(late + 2) % LANES] = symbols / 2 - 1;
+    skew[(late + 3) % LANES] = symbols - 3;
+    offset = '{-1, -1, -1, -1};
+    read_counter(CNT_FLUSHES, flushes_before);
+    read_wide(REG_RX_SYMBOLS_LOW, symbols_start, time_start);
+    groups_start = groups_made;
+    burst_open(skew, offset);
+    if (burst_late_lane != late || burst_spread < symbols - 0.01 || burst_spread > symbols + 0.01)
+      report_error($sformatf("burst opened with lane %0d latest by %0.2f symbols, wanted lane %0d by %0d",
+                             burst_late_lane, burst_spread, late, symbols));
+    if (burst_spread > skew_widest)
+      skew_widest = burst_spread;
+    wait_ns(600.0);
+    read_counter(CNT_FLUSHES, flushes_after);
+
+    // measure a window inside the burst
+    rate = 0.0;
+    if (flushes_after == flushes_before) begin
+      read_wide(REG_RX_SYMBOLS_LOW, window_start, time_start);
+      wait_ns(1500.0);
+      read_wide(REG_RX_SYMBOLS_LOW, window_end, time_end);
+      rate = real'(window_end - window_start) / ((time_end - time_start) / 1000.0);
+      if (skew_lowest_rate == 0.0 || rate < skew_lowest_rate)
+        skew_lowest_rate = rate;
+    end
+    burst_close(6);
+    wait_ns(100.0);
+    read_counter(CNT_FLUSHES, flushes_after);
+    read_wide(REG_RX_SYMBOLS_LOW, symbols_end, time_end);
+
+    flushed = flushes_after != flushes_before;
+    if (!flushed) begin
+      if (symbols_end - symbols_start != 16 * (burst_end - groups_start))
+        report_error($sformatf("lane %0d latest by %0.2f symbols: RX_SYMBOLS rose by %0d, the burst carried %0d",
+                               late, burst_spread, symbols_end - symbols_start, 16 * (burst_end - groups_start)));
+      else
+        note($sformatf("lane %0d latest by %0.2f symbols, %s: absorbed, %0d groups counted, %0.1f Msymbols/s",
+                       late, burst_spread, state_name, burst_end - groups_start, rate));
+    end else begin
+      skew_flushes += flushes_after - flushes_before;
+      if (symbols <= 8)
+        report_error($sformatf("lane %0d latest by %0.2f symbols: %0d flushes within the deskew budget",
+                               late, burst_spread, flushes_after - flushes_before));
+      if (symbols_end != symbols_start)
+        report_error($sformatf("lane %0d latest by %0.2f symbols: flushed, but %0d symbols passed deskew",
+                               late, burst_spread, symbols_end - symbols_start));
+      note($sformatf("lane %0d latest by %0.2f symbols, %s: flushed, nothing passed on", late, burst_spread, state_name));
+    end
+  endtask
+
+  task automatic test_lane_skew();
+    int symbols;
+    int flushes;
+    int total_flushes;
+    bit flushed;
+    if (!$value$plusargs("skew=%d", symbols))
+      symbols = 8;
+    skew_limit = symbols;
+    rx_cports = '{0, 3, 7, 9};
+    // A flushed burst loses the device's AFCs, so the design's replay timer may resend its frames.
+    if (symbols <= 8)
+      set_profile(1'b1, 0, 1'b0);
+    else
+      set_profile(1'b0, 2400, 1'b1);
+    rx_feed_length = 288;
+    tx_feed_length = 288;
+    total_flushes = 0;
+    note($sformatf("lane skew: %0d symbols, each lane in turn latest", symbols));
+
+    // each lane latest, first from SEARCH after a core reset, then in the burst that follows
+    for (int late = 0; late < LANES; late++) begin
+      if (late != 0)
+        pulse_resets(1'b1, 1'b0, 4'h0);
+      enable_cport_list();
+      settle_transmit();
+      skew_flushes = 0;
+      rx_feed = 1;
+      tx_feed = 1;
+      skew_burst(late, symbols, "first burst after reset", flushed);
+      skew_burst(late, symbols, flushed ? "first burst after the flush" : "burst after a burst", flushed);
+
+      // a burst well within the budget brings back what a flush lost
+      stop_traffic();
+      burst_open_skewed(0, 2, 5, 1);
+      wait_quiet(12000.0, "lane skew", 1'b1);
+      check_totals(1'b1, symbols <= 8, skew_flushes);
+      collect_events();
+      flushes = count_events(EV_FLUSH);
+      total_flushes += flushes;
+      expect_events(EV_FLUSH, CAUSE_TIMEOUT, flushes, flushes, "FLUSH, all of them marker timeouts,");
+      expect_events(EV_CRC_ERROR, -1, 0, 0, "CRC_ERROR");
+      expect_events(EV_SYMBOL_ERROR, -1, 0, 0, "SYMBOL_ERROR");
+      if (symbols <= 8) begin
+        expect_counter(CNT_RX_FRAMES_BAD, 0);
+        expect_counter(CNT_NAC_SENT, 0);
+      end
+      burst_close(6);
+    end
+    $display("FIGURE skew%0d_spread_symbols %0.2f", symbols, skew_widest);
+    $display("FIGURE skew%0d_flushes %0d", symbols, total_flushes);
+    if (skew_lowest_rate > 0.0)
+      $display("FIGURE skew%0d_rx_mbyte_s %0.1f", symbols, skew_lowest_rate);
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   initial begin : main
     real factor;
@@ -3053,6 +3516,14 @@ module shumen_ule_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.8333;
+
+    // The skew runs put every lane on one frequency with its symbol slots in step with the others,
+    // so that a spread of whole symbols is exact and does not drift during the run.
+    if (test_name == "lane_skew")
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_ppm[lane] = 120.0;
+        rx_phase[lane] = 0.10 + lane * NOMINAL_LINE_PERIOD / 4.0 / (1.0 + rx_ppm[lane] * 1.0e-6);
+      end
     for (int lane = 0; lane < LANES; lane++)
       rx_period[lane] = NOMINAL_LINE_PERIOD / (1.0 + rx_ppm[lane] * 1.0e-6);
     tx_period = NOMINAL_LINE_PERIOD / (1.0 + tx_ppm * 1.0e-6);
@@ -3081,6 +3552,10 @@ module shumen_ule_tb;
       "lost_ack": test_lost_ack();
       "credit": test_credit();
       "replay": test_replay();
+      "buffer_rows": test_buffer_rows();
+      "bad_same_cycle": test_bad_same_cycle();
+      "replay_hold": test_replay_hold();
+      "lane_skew": test_lane_skew();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
