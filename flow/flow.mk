@@ -201,9 +201,19 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sum
 $(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_CONFIG),)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
+$(FLOW_RESULTS)/5_route_routed.odb: $(FLOW_STAMPS)/route.sum
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -E "Total wire length|Total number of vias|violations" $(FLOW_LOGS)/5_2_route.log | tail -4
+	mv $(FLOW_RESULTS)/5_route.odb $@
+
+# Clock tree ECO on the routed database, which the final stage then reads as 5_route.odb
+$(FLOW_STAMPS)/clock_eco.sum: $(FLOW_RESULTS)/5_route_routed.odb FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/5_route_routed.odb flow/clock_eco.tcl $(FUNC_SDC),)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/clock_eco.sum
+	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$@ ECO_LIBS="$(SLOW_LIBS)" MODE_SDC="$(FUNC_SDC)" \
+	  $(FLOW_OPENROAD) flow/clock_eco.tcl > $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
+	@grep "^eco:" $(FLOW_LOGS)/5_4_clock_eco.log
 
 # Final database, parasitics and report, then GDS with the platform's layer map
 $(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb FORCE
