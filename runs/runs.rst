@@ -67,6 +67,36 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - 50,016
      - 14,064
+   * - r06a
+     - frozen RTL, clean checkout, flow of commit 756239a
+     - clock tree, stopped (ODB-0440)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 50,016
+     - 14,064
+   * - r06b
+     - frozen RTL, flow of commit d9682ce
+     - detailed route, stopped by hand (core_clk skew 102.5 ps at global route)
+     - +12.1, global route
+     - 0
+     - not read
+     - 0
+     - not run
+     - 50,016
+     - 14,064
+   * - r06
+     - frozen RTL, clean checkout, flow of commit 94d3518 with the clock tree ECO of ef8ea1c
+     - GDS, whole signoff run
+     - +18.0, extracted
+     - 0
+     - +37.4 slow, +6.9 fast, extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -74,4 +104,6 @@ The whole signoff run on the r04 layout (configuration of commit 5fb22a1, ``exce
 
 On the r05 layout, the frozen RTL's, signoff ran its layout and timing checks (``excerpts/r05_signoff_layout.txt``, then ``excerpts/r05_signoff_ir.txt`` with the feed points regenerated for the ECO's straps). Setup and hold met in both modes at every corner (func setup +25.1 ps at SS, hold +5.6 ps at FF, shift setup +481.4 ps), and placement, size, structure, grid, macros, equiv, parasitics, corners, lvs, power, routing, clocks, exceptions, constrained and sdc passed. Five ``scan_out`` ports still lack an output buffer, since r05 was placed before the stitching step added them. The first crossings run failed on an entry that named ``write_pointer[3]`` of the r04 netlist, which r05's synthesis does not use as a crossing; the entry was narrowed and crossings then passed. Not run on r05: drc, gatesim, rtl, the function checks (unchanged RTL and bench since the r04 run) and record.
 
-Records: ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
+Run r06 is the closure run (``r06_closure.rst``, ``excerpts/r06_flow.txt``, ``excerpts/r06_signoff.txt``): the outline frozen at S = 98.28 um, the whole grid drawn at the floorplan, the chains stitched again leaf by leaf after the tree with delay cells free for hold repair (``r05_scan_hold.rst``), the tree balanced after it is built, and a clock tree ECO on the routed database.
+
+Records: ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
