@@ -49,6 +49,7 @@ set means [clock_summary before]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -87,6 +88,7 @@ foreach inst [$block getInsts] {
     set faster [$db findMaster [regsub {_(L|R)$} $name _SL]]
     if {$faster ne "NULL" && [$faster getName] ne $name} {
       $cell swapMaster $faster
+      lappend swaps [$cell getName] [$faster getName]
       incr swapped
     }
   }
@@ -94,4 +96,9 @@ foreach inst [$block getInsts] {
 puts "eco: $swapped clock gates and buffers swapped to SLVT"
 clock_summary after
 
-write_db $::env(ECO_OUT_ODB)
+# Write the swaps as a list, which flow/clock_eco_apply.tcl makes on the routed database as read.
+# Extraction rewrites the wires of the session's database: written after it, r06 lost 8 M2 wires
+# in its GDS and broke about 27,000 routing rules.
+set file [open $::env(ECO_SWAPS) w]
+puts $file $swaps
+close $file

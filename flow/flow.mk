@@ -208,11 +208,14 @@ $(FLOW_RESULTS)/5_route_routed.odb: $(FLOW_STAMPS)/route.sum
 
 # Clock tree ECO on the routed database, which the final stage then reads as 5_route.odb
 $(FLOW_STAMPS)/clock_eco.sum: $(FLOW_RESULTS)/5_route_routed.odb FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/5_route_routed.odb flow/clock_eco.tcl $(FUNC_SDC),)
+	$(call content_stamp,$(FLOW_RESULTS)/5_route_routed.odb flow/clock_eco.tcl flow/clock_eco_apply.tcl $(FUNC_SDC),)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/clock_eco.sum
-	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$@ ECO_LIBS="$(SLOW_LIBS)" MODE_SDC="$(FUNC_SDC)" \
+	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(FLOW_RESULTS)/5_4_clock_eco_plan.odb \
+	  ECO_SWAPS=$(FLOW_RESULTS)/5_4_clock_eco_swaps.txt ECO_LIBS="$(SLOW_LIBS)" MODE_SDC="$(FUNC_SDC)" \
 	  $(FLOW_OPENROAD) flow/clock_eco.tcl > $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
+	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$@ ECO_SWAPS=$(FLOW_RESULTS)/5_4_clock_eco_swaps.txt \
+	  $(FLOW_OPENROAD) flow/clock_eco_apply.tcl >> $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
 	@grep "^eco:" $(FLOW_LOGS)/5_4_clock_eco.log
 
 # Final database, parasitics and report, then GDS with the platform's layer map

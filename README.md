@@ -2,37 +2,45 @@
 
 Shumen-ULE is a four-lane MIPI UniPro link emulator for a UFS device tester. It plays the host side of the link to the device over four HS-G4 rate B lanes each way, through the RMMI interface of an M-PHY. The block is one flat ASAP7 level, `shumen_ule`, with about 50,000 standard cells and 19 SRAM macros, `core_clk` at 1.2 GHz, four recovered receive clocks and a transmit clock at 291.52 MHz, and a scan shift mode on one 100 MHz test clock.
 
-![Routed layout of run r05: the L outline with the notch at the lower left, receive buffers in the upper-left region, replay buffers at the lower right, under the M8 and M9 straps of the grid](runs/shumen_ule_routed.png)
+![Routed layout of run r06: the L outline with the notch at the lower left, the receive buffers along the top of the upper-left region, the replay buffers at the lower right, under the M8 and M9 straps of the grid](runs/shumen_ule_routed.png)
 
-The picture is the routed database of run r05, frozen RTL, after the upper grid ECO.
+The picture is the routed database of run r06, the closure run, under the M8 and M9 supply straps, which cover 37% of the block on each layer.
 
 ## Targets and results
 
-Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Each figure names the run that made it; the runs are listed in `runs/runs.rst`. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates. The whole `signoff` run was made on the r04 layout, whose netlist predates the frozen RTL. Run r05, on the frozen RTL, was taken to GDS and through the layout and timing checks of `signoff` (`runs/excerpts/r05_signoff_layout.txt`), without drc, gatesim, rtl and the function checks.
+Every figure below comes from run r06, built from a clean checkout by `make signoff` with the flow of commit ef8ea1c on the frozen RTL (commit b69f9da), and judged by `signoff` at commit 753d8c6 (`runs/r06_closure.rst`, `runs/excerpts/`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured, r06 | Source |
 |---|---|---|---|
-| Receive throughput, `bench_rx_mbyte_s` | at least 4,660 | 4,665.7 | signoff bench `test=workload`, r04 whole run (RTL b69f9da) |
+| Receive throughput, `bench_rx_mbyte_s` | at least 4,660 | 4,665.7 | signoff bench, `test=workload` |
 | Transmit throughput, `bench_tx_mbyte_s` | at least 4,660 | 4,664.4 | same |
-| Size | about 50,000 cells | 50,016 cells, 14,064 um2 with macros | r03 synthesis (frozen RTL) |
-| Starting utilization over the L | 53% | 53.0% (S = 98.28 um, D = 196.56 um) | r03 placement |
-| Setup, `func`, every clock, routed and extracted | met | met, every corner (core_clk +25.1 ps at SS in the flow's report) | r05 signoff slack |
-| Setup, `shift`, routed | met | +481.4 ps SS | r05 signoff slack |
-| Hold, both modes, SS and FF, routed | met | func and shift +27.8 ps SS, +5.6 ps FF | r05 signoff slack |
-| Clock insertion delay, every clock | at most 350 ps | 309.4 ps worst (core_clk), extracted | r05 final report; r04 own clock-tree script 308.8 ps |
-| Clock skew, every clock | at most 80 ps | 71.0 ps worst (core_clk), extracted | r05 final report; r04 own clock-tree script 67.2 ps |
-| Gray bus bit-to-bit skew | at most 300 ps | 24.2 ps worst, extracted | r04, `runs/excerpts/r04_gray_skew_routed.csv` |
-| Gray bus delay | at most 833 ps | 252.6 ps worst, extracted | r04 |
-| SLVT share of cells | at most 35% | 3.3% after placement | r03 |
-| Coverage, lines and branches | at least 90% | 99.9% and 99.5% | r04 whole run |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | r04 whole run |
-| Static IR drop per rail, SS, bumps at 43.2 um | at most 3% | 2.1% VDD, 2.7% VSS after the upper grid ECO (8.7% and 11.8% on the floorplan's grid in r04) | r05 signoff ir |
-| Routing and DRC | clean | routing check passed, 0 router violations (r05); no deck marker beyond the stock blocks' rules (r04) | r05, r04 whole run |
-| Sign-off | SIGNOFF PASS | not signed off: r04 whole run FAIL (23 passed, 6 failed); r05 layout and timing checks all pass but electrical port buffers (open) | r04 whole run, r05 |
+| Size | about 50,000 cells | 50,016 cells, 14,064 um2 with macros (signoff size: 49,997) | synthesis, signoff size |
+| Outline, `die_area_um2` | 38,635 to 38,637 | 38,635.8 (S = 98.28 um, L of 28,977 um2) | signoff goals |
+| Utilization over the L | 53% at the floorplan | 52.84% at the floorplan, 55.55% routed | own check `utilization-l` |
+| Setup, `func`, routed and extracted | met | +18.0 ps SS, +131.3 ps TT, +170.6 ps FF | signoff slack |
+| Setup, `shift` | met | +480.5 ps SS | signoff slack |
+| Hold, both modes | met at SS and FF | func +25.7 ps SS, +6.9 ps FF; shift +19.7 ps SS, +6.9 ps FF | signoff slack |
+| Clock insertion delay, each functional clock | at most 350 ps | 306.0 ps worst (core_clk), SS | signoff clocks passed; own check `clock-tree` |
+| Clock skew, each functional clock | at most 80 ps | 63.0 ps core_clk, 39.6 ps worst rx, 6.3 ps tx, SS | same |
+| Gray bus bit-to-bit skew | at most 300 ps | 34.0 ps worst (transmit FIFO write pointer), SS | own check `gray-skew`, `doc/gray_bus.rst` |
+| Gray bus delay | at most 833 ps | 315.2 ps worst, SS | same |
+| SLVT share of cells | at most 35% | 3.77% | own check `slvt-share` |
+| Coverage, lines and branches | at least 90% | 99.9% and 99.5% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% and 90% | signoff mutants |
+| Static IR drop, SS, bumps at 43.2 um | at most 3% | 2.70% (17.0 mV), worst rail VSS | signoff ir |
+| Hold cells | none set | 2,098, against 11,263 in r05 | `runs/r06_closure.rst` |
+| Routing, DRC, LVS | clean | routing, drc and lvs passed after the corrected clock tree ECO; they failed in the whole run on the GDS of its first version (see Status) | signoff routing, drc, lvs |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; routing, drc and lvs failed; electrical and rebuilt open | whole `signoff run`, `runs/excerpts/r06_signoff.txt` |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit b69f9da (see the plan, RTL freeze). A whole `signoff` run in both modes at the slow and fast corners was made on the r04 layout, whose netlist is older than the frozen RTL. Run r05 carries the frozen RTL to GDS with the upper grid ECO, and its layout and timing checks pass in `signoff` (setup and hold in both modes at every corner, clocks, routing, lvs, power and IR drop), except five `scan_out` ports without an output buffer, which the stitching step adds from the next placement on. Not yet run on r05: drc, gatesim, rtl and the record. The open items stand in `signoff/pending`. Hold repair adds about 11,000 buffers, mostly on scan inputs, so the chains should be stitched in clock-tree order. The rx trees exceed the plan's own 120 ps aim. The SDC sets no slew limit on clock paths, so no own clock-pin slew check is needed.
+The design is not signed off. The RTL is frozen at commit b69f9da. Run r06 was built from a clean checkout by `make signoff` and judged by the whole `signoff run` with `--record` (`runs/signoff.csv`). It passed 24 checks, timing, clocks, IR, crossings, equivalence, the RTL comparison, gate-level simulation, bench, coverage and mutants among them, and every own check passed on its layout.
+
+Three checks failed, all on the GDS that the first version of the clock tree ECO wrote: 8 M2 wires of the database are missing from the GDS (`lvs`), and the routing and drc checks found about 30,000 violations where detailed routing had ended with none. The GDS of the same run before the ECO passed lvs, and that version of the ECO wrote the database in the session in which it had extracted the wires, which is the suspected cause. The ECO now decides its swaps in one session and makes them on the routed database as read, in another (`flow/clock_eco_apply.tcl`). Its result on the r06 database is on the same routed r06 database, rebuilt through the final stage, signoff passed routing, drc, clocks and slack, and lvs found the GDS whole (its only failure was the pending row for the missing wires, now removed), in a run of those checks and electrical (``excerpts/r06_eco_corrected_signoff.txt``)..
+
+Open, each in `signoff/pending`: 17 pins over the FF slew limit by 6.8 ps on one placement buffer's net, `scan_in[0]` without a port buffer, the committed views (replaced from r06 in this commit, to be judged by the next run), and the bench run `bad_same_cycle` (`make bench-misses`), in which two bad frames of one cycle raise `RX_FRAMES_BAD` once. The directed run for the suspected receive buffer weakness W1 passes, so W1 is not reproduced.
+
+Release 1.0 is declared in `doc/release_notes.rst` at the commit that holds these figures. It is not signed off, and `signoff run --release` was not run, since checks still fail.
 
 ## Build and test
 
@@ -43,13 +51,16 @@ You need the installed tools of an ASAP7 flow: OpenROAD with OpenROAD-flow-scrip
 | `make check` | the test command that CI runs: RTL bench and mutants through `signoff`, synthesis to placement, early sign-off of the constraints, and the floorplan and scan check |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | every bench run on the RTL |
+| `make bench-misses` | the bench runs that fail on the frozen RTL, each a listed miss in `signoff/pending` |
 | `make model` | Murphi models of the link protocol and the replay pipeline (not in CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow to each stage, each saved as a database under `build/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each shown failing on its bad input |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run signoff/shumen_ule.toml` and the own checks with their bad inputs |
-| `make views` | hand-off views in `build/shumen_ule/views`: GDS, LEF abstract, netlist, SPEF, a Liberty model per corner and an SDC per mode |
+| `make signoff` | the whole flow from a clean checkout to GDS (the clock tree ECO included), the views, then `signoff run signoff/shumen_ule.toml` and the own checks with their bad inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views in `build/shumen_ule/views`: GDS, LEF abstract, netlist, SPEF, a Liberty model per corner (SS, TT, FF) and an SDC per mode |
+| `make views-commit VIEWS_RUN=NAME` | copies the built LEF and Liberty into `views/` and regenerates the pin and clock tables of `doc/integration.rst` |
+| `make gray-bus-doc CHECKS_RUN=NAME` | writes `doc/gray_bus.rst` from the Gray-bus check's tables |
 
-The own checks cover what `signoff` does not measure: the Gray-bus skew and delay table, insertion delay and skew of every functional clock, the SLVT share, utilization over the L, a scan shift simulation through every chain, and a four-state Icarus simulation in which no control output is unknown after reset.
+The own checks cover what `signoff` does not measure: the Gray-bus skew and delay table, insertion delay and skew of every functional clock at SS and FF and of `scan_clk` in shift, the SLVT share, utilization over the L, a scan shift simulation through every chain of the final netlist, and a four-state Icarus simulation of the RTL and of the final netlist in which no control output is unknown after reset.
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
@@ -59,4 +70,7 @@ Build outputs go to `build/`, which may be a link to a cache folder. A stage is 
 - `doc/interface.rst`: ports, registers, events and what happens when requests meet
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for the chip team
+- `doc/gray_bus.rst`: the Gray-bus delay and skew table of the closure run
+- `doc/release_notes.rst`: release 1.0
+- `views/`: the committed LEF abstract and Liberty models, generated by `make views`
 - `runs/`: the runs table and the record of each run that decided something
