@@ -20,7 +20,10 @@ export SETUP_SLACK_MARGIN     = 10
 # Metrics stay off: report_checks -from a clock-selected register can run without end
 export SKIP_REPORT_METRICS = 1
 
-# Global route, with layer adjustments and antenna repair
+# Global route, with layer adjustments and antenna repair. The repair of slew at global route keeps
+# 15% below each limit: in r06 one BUFx10 net with 83 loads passed there and reached 326.8 ps at FF
+# on extracted wires, against its 320 ps limit
+export SLEW_MARGIN                  = 15
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/groute_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -229,6 +229,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
+# Make a BUFx2 at a port's pin, for the detailed placement after stitching to legalize
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [string map {\[ _ \] {}} [$bterm getName]]_buffer
+  while {[$block findInst $name] ne "NULL"} {
+    append name _1
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Hand a chain's end to its scan_out port through an output buffer. The port buffers of placement
 # skip most scan outputs, which the RTL ties low, so the buffer is added here where it is missing.
 proc connect_scan_out {bterm net} {
@@ -240,26 +254,24 @@ proc connect_scan_out {bterm net} {
     $input connect $net
     return
   }
-  set block [ord::get_db_block]
-  set name [string map {\[ _ \] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
-  set pin [lindex [$bterm getBPins] 0]
-  set box [$pin getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  set buffer [port_buffer $bterm]
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block ${name}_port]
+  set name [string map {\[ _ \] {}} [$bterm getName]]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_port]
   [$buffer findITerm Y] connect $output
   $bterm disconnect
   $bterm connect $output
   puts "scan: [$bterm getName] driven through [$buffer getName]"
 }
 
-# Take a chain's start from its scan_in port, after the port's buffer if it has one
+# Take a chain's start from its scan_in port, after the port's buffer. Stitching again after the
+# tree removes a port buffer that was left without loads (scan_in[0] in r06), so there the buffer
+# is added where it is missing, as connect_scan_out does for the outputs.
 proc scan_in_net {bterm} {
+  set block [ord::get_db_block]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+    set net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $net
   }
   foreach load [loads_of $net] {
@@ -267,7 +279,14 @@ proc scan_in_net {bterm} {
       return [output_net [$load getInst] Y]
     }
   }
-  return $net
+  # At placement the flow's port buffering follows, so only the tree order adds one
+  if {$::scan_order ne "tree"} {
+    return $net
+  }
+  set buffer [port_buffer $bterm]
+  [$buffer findITerm A] connect $net
+  puts "scan: [$bterm getName] received through [$buffer getName]"
+  return [output_net $buffer Y]
 }
 
 # Stitch QN to SI, with a DLLx1 lockup latch where a chain passes to another clock tree. The latch
