@@ -89,7 +89,7 @@ def main():
 
     # Build and run the bench
     run(["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "--Mdir", str(work / "obj"), "-CFLAGS", "-O1",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "--Mdir", str(work / "obj"), "-CFLAGS", "-O1", f"-I{HERE}",
          str(HERE / "scan_shift_tb.sv"), str(work / "cells.v"), str(Path(args.macro_models).resolve()),
          str(work / "netlist.v")], work / "verilate.log", args.timeout)
     output = run([str(work / "obj" / "Vscan_shift_tb"), f"+cycles={cycles}", f"+pattern={work / 'pattern.hex'}",

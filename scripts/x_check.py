@@ -59,7 +59,7 @@ def netlist_files(args, work):
 
 def compile_design(files, include_dirs, output, work, timeout):
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "x_check_tb", "-o", str(output)]
-    command += [f"-I{directory}" for directory in include_dirs] + files
+    command += [f"-I{directory}" for directory in [HERE, *include_dirs]] + files
     log(f"compiling {len(files)} files with Icarus Verilog")
     result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     (work / "compile.log").write_text(result.stdout + result.stderr)
