@@ -102,7 +102,196 @@ The late markers therefore arrive within 12 cycles at 9 symbols as at 8, about 4
 
 Note that the 16-cycle wait applies only in SEARCH, as the design plan describes it and the RTL builds it. A new burst met in ALIGNED waits until every lane has a word, and only a full elastic buffer (cause 0) ends that wait. The Shumen-ULE interface states the timeout without this condition. The two agree at 9 symbols. They would differ for a burst that follows another with a skew beyond 16 cycles, a case found by reading and not yet run.
 
+Skew beyond the budget on the RTL
+=================================
+
+Neither run above reaches the marker timeout, so ``+test=lane_skew`` was repeated with ``+skew`` from 10 to 20 symbols, and at a few larger values, to find where the timeout takes over. These runs were made on the RTL at commit b69f9da with the testbench of commit 1eb9566 and Verilator 5.046. The bench binary is the one that ``signoff run signoff/shumen_ule.toml --only lock,design,bench`` builds, and each run had the sign-off's command line::
+
+    obj/bench +verilator+seed+1 +test=lane_skew +skew=S +period_ns=0.8333
+
+In the table, each lane has two letters, for the first burst after a core reset and for the burst that follows it. A is a burst absorbed whole, and F a burst given up by a cause-2 flush with nothing passed on. Every run in the table ended with ``BENCH PASS``. In each of them every frame was accepted once and in order, ``MISMATCH_SEGMENTS`` stayed at 0, no ``CRC_ERROR`` or ``SYMBOL_ERROR`` was logged, and every ``FLUSH`` carried cause 2. ``skewS_spread_symbols`` came out at exactly ``S`` in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew (symbols)
+     - Lane 0 latest
+     - Lane 1 latest
+     - Lane 2 latest
+     - Lane 3 latest
+     - ``skewS_flushes``
+     - ``skewS_rx_mbyte_s``
+   * - 10
+     - A A
+     - A A
+     - A A
+     - A A
+     - 0
+     - 4,661.8
+   * - 11
+     - A A
+     - A A
+     - A A
+     - A A
+     - 0
+     - 4,662.7
+   * - 12
+     - A A
+     - A A
+     - A A
+     - A A
+     - 0
+     - 4,662.0
+   * - 13
+     - A A
+     - A A
+     - A A
+     - A A
+     - 0
+     - 4,662.8
+   * - 14
+     - A A
+     - A A
+     - F A
+     - A A
+     - 1
+     - 4,662.3
+   * - 15
+     - A A
+     - A A
+     - F A
+     - A A
+     - 1
+     - 4,662.3
+   * - 16
+     - A A
+     - A A
+     - F A
+     - F F
+     - 3
+     - 4,662.8
+   * - 17
+     - F F
+     - F F
+     - F A
+     - F F
+     - 7
+     - 4,662.9
+   * - 18
+     - F F
+     - F F
+     - F F
+     - A A
+     - 6
+     - 4,663.2
+   * - 19
+     - F F
+     - F F
+     - F F
+     - F F
+     - 8
+     - not printed, no burst absorbed
+   * - 20
+     - F F
+     - F F
+     - F F
+     - F F
+     - 8
+     - not printed, no burst absorbed
+
+The smallest skew at which a burst is given up is 14 symbols. There the first burst with lane 2 latest, which deskew meets in SEARCH after a core reset, ends in a cause-2 flush and ``RX_SYMBOLS`` does not move. The next burst meets deskew in SEARCH again and is absorbed whole. From 19 symbols on, every burst is given up.
+
+Between 14 and 18 symbols the outcome depends on which lane is latest, and not on the skew alone. Both bursts with lane 3 latest are flushed at 16 and 17 symbols but absorbed at 18, and at 17 symbols the second burst with lane 2 latest is absorbed where the first is not. This is the phase effect noted above. The markers land in whole RMMI words, at a phase that changes with the pattern, so a skew in symbols does not map to a fixed number of core cycles.
+
+Every burst that deskew met in ALIGNED, after an absorbed burst, was absorbed. The ALIGNED case with markers more than 16 cycles apart is therefore still not reached, because wherever the first burst was absorbed, its markers had arrived within the 16 cycles.
+
+Lines from the 14-symbol run::
+
+    [12894.901 ns] lane 2 latest by 14.00 symbols, first burst after reset: flushed, nothing passed on
+    [15274.806 ns] lane 2 latest by 14.00 symbols, first burst after the flush: absorbed, 638 groups counted, 4663.3 Msymbols/s
+    [16273.099 ns] FLUSHES = 1
+    [16462.258 ns] event 0: code 0x01 data 0x0002 stamp 168
+    FIGURE skew14_spread_symbols 14.00
+    FIGURE skew14_flushes 1
+    FIGURE skew14_rx_mbyte_s 4662.3
+    BENCH PASS
+
+Lines from the 19-symbol run::
+
+    [14828.990 ns] lane 3 latest by 19.00 symbols, first burst after reset: flushed, nothing passed on
+    [15666.457 ns] lane 3 latest by 19.00 symbols, first burst after the flush: flushed, nothing passed on
+    FIGURE skew19_spread_symbols 19.00
+    FIGURE skew19_flushes 8
+    BENCH PASS
+
+The testbench refuses no value of ``+skew``. Runs at 21 to 28, 32, 40, 48, 64, 128 and 1,000 symbols also passed, with every burst given up. From 25 symbols on, a burst can raise more than one cause-2 flush. At 28 symbols the two flushes of one burst are logged 26 or 27 cycles apart, which fits the late marker arriving after the first flush and starting a new wait. The count of flushes over the run is 8 up to 24 symbols, 11 at 25, 14 at 26, 16 from 27 to 40, 18 at 48 and 24 from 64 on. Below 2 symbols the pattern breaks down, since the lanes at ``S/2 - 1`` and ``S - 3`` would need negative offsets. At 1, 0 and -1 another lane comes out latest, and the run fails on its own check of the pattern (``burst opened with lane 1 latest by 1.00 symbols, wanted lane 0 by 1``).
+
+A run at 19 or 20 symbols gives up every burst, so it covers the marker timeout and its flush on the RTL. Neither is among the extra bench runs of the sign-off configuration yet.
+
+Runs on the final netlist
+=========================
+
+The runs at 8 and 9 symbols and the ``workload`` run were repeated on the netlist of the final database of r06 after the corrected clock tree ECO, with the testbench of commit 1eb9566 and Verilator 5.046. The runs on the final layout are to follow. You can repeat them on any routed database::
+
+    make lane-skew-gates THREADS=3 CHECKS_ODB=build/r06_eco2/results/asap7/shumen_ule/base/6_final.odb
+
+The target writes the netlist from the database with OpenROAD, builds zero-delay models of its cells from the slow Liberty files, and takes the SRAM models of the testbench. It then builds the testbench around them with Verilator, at -O1 with 3 build jobs, and runs each case from a start of zeros with the sign-off's command line. A run passes when it ends with ``BENCH PASS``, logs no error and prints every figure listed below. A run that fails, crashes, times out or ends without its end-of-test line fails the target, and so does a build step that fails or a missing file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures on the netlist
+     - Result
+   * - ``+test=lane_skew``
+     - ``skew8_spread_symbols`` 8.00, ``skew8_flushes`` 0, ``skew8_rx_mbyte_s`` 4,661.3, ``cycles`` 28,804
+     - pass, 8 of 8 absorbed
+   * - ``+test=lane_skew +skew=9``
+     - ``skew9_spread_symbols`` 9.00, ``skew9_flushes`` 0, ``skew9_rx_mbyte_s`` 4,661.9, ``cycles`` 28,615
+     - pass, 8 of 8 absorbed
+   * - ``+test=workload``
+     - ``rx_mbyte_s`` 4,665.7, ``tx_mbyte_s`` 4,664.4, ``cycles`` 19,297
+     - pass
+
+Every line that the testbench printed equals that of the RTL run to the picosecond, the burst lines and register reads included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+   * - Netlist and cell models
+     - 7 s
+     - 361 MB
+   * - Verilator
+     - 54 s
+     - 967 MB
+   * - C++ compile, 3 jobs
+     - 96 s
+     - 2,872 MB, the largest compiler process
+   * - Runs, in parallel
+     - 25 s, 25 s and 20 s
+     - 21 MB each, as Verilator reports it
+   * - Whole target
+     - 3 min 2 s
+     -
+
+The testbench's main process becomes a single C++ coroutine of about 20 MB. At -O1 that file alone took 21 minutes to compile, so the target compiles it without optimization, and the netlist's files keep -O1.
+
+To see the check fail, ``make lane-skew-gates-bad`` copies the database and ties the D input of lane 1's ``head_marker`` flip-flop low through a new TIELO cell. Deskew then never sees lane 1's marker, and every burst in SEARCH ends in a timeout flush. The target passes only if the check fails with exit 1 and prints the 8-symbol run's error for a flush within the deskew budget::
+
+    damage: g_lane_rx\[1\].u_lane_rx.head_marker$_SDFF_PP0_ D now tied low by damage_head_marker_tie, was _16805_
+    gate-bench: test=lane_skew: ERROR at 954.545 ns: lane 0 latest by 8.00 symbols: 1 flushes within the deskew budget
+    gate-bench: test=lane_skew: FAIL in 16 s, peak 18 MB
+    gate-bench: FAIL, 3 of 3 runs failed: test=lane_skew, test=lane_skew,skew=9, test=workload
+    lane-skew-gates-bad: the check failed on its bad input, as it must
+
+Note that the ``workload`` run fails on this netlist too (``rx_mbyte_s`` 0.0), so the bad input shows the check failing on a broken deskew, not a fault that only the skew runs would find.
+
 Not in this record
 ==================
 
-Both runs are in the sign-off configuration as extra bench runs. The ``bench`` check runs only the design's own twelve runs, so these two run under ``coverage`` and ``mutants`` alone. The gate-level runs (``gatesim``, on the synthesized and the final netlist) are not in this record yet, and neither run has been made on a netlist.
+Both RTL runs are in the sign-off configuration as extra bench runs. The ``bench`` check runs only the design's own twelve runs, so these two run under ``coverage`` and ``mutants`` alone. The runs beyond 9 symbols were made on the RTL only.
+
+On the netlist the three runs were made from a start of zeros only, while the sign-off's ``gatesim`` check runs each case from three random starts and from all ones. They were not made on the synthesized netlist, nor on the final layout, whose runs are to follow. The ``lane-skew-gates`` targets are not part of ``make own-checks``.

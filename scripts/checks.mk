@@ -36,7 +36,7 @@ checks_timing = CHECK_CORNER=$(1) CHECK_LIBS="$(if $(filter fast,$(1)),$(CHECKS_
 
 .PHONY: own-checks own-checks-bad gray-skew gray-skew-bad gray-bus-doc clock-tree clock-tree-bad slvt-share \
         slvt-share-bad utilization-l utilization-l-bad scan-shift scan-shift-bad x-check x-check-bad \
-        x-check-netlist x-check-netlist-bad
+        x-check-netlist x-check-netlist-bad lane-skew-gates lane-skew-gates-bad
 
 # Run a check on its bad input, and pass only if the check fails with exit 1 and prints the
 # line that names the planted fault
@@ -63,10 +63,10 @@ define corner_sessions
 	exit $$status
 endef
 
-own-checks: gray-skew clock-tree slvt-share utilization-l scan-shift x-check x-check-netlist
+own-checks: gray-skew clock-tree slvt-share utilization-l scan-shift x-check x-check-netlist lane-skew-gates
 
 own-checks-bad: gray-skew-bad clock-tree-bad slvt-share-bad utilization-l-bad scan-shift-bad x-check-bad \
-                x-check-netlist-bad
+                x-check-netlist-bad lane-skew-gates-bad
 
 # Gray pointer buses, at each corner
 gray-skew:
@@ -182,3 +182,17 @@ x-check-netlist-bad:
 	NETLIST_ODB=$(CHECKS_ODB) BAD_ODB=$(CHECKS_OUT)/x-check-netlist-bad/bad.odb $(CHECKS_OPENROAD) tests/cases/x_check_netlist_bad.tcl
 	$(call expect_failure,x-check-netlist-bad,$(X_CHECK_NETLIST) --odb $(CHECKS_OUT)/x-check-netlist-bad/bad.odb \
 	  --out $(CHECKS_OUT)/x-check-netlist-bad,$(CHECKS_OUT)/x-check-netlist-bad/check.log,UNKNOWN reg_ack)
+
+# Lane skew at the deskew budget and one symbol beyond it, and the workload, on the netlist of the
+# latest database, and on a copy in which lane 1 never shows its marker to deskew
+LANE_SKEW_GATES = timeout $(CHECKS_TIMEOUT) python3 scripts/gate_bench.py --threads $(CHECKS_THREADS) \
+                  --timeout $(CHECKS_TIMEOUT) --liberty $(CHECKS_LIBS)
+
+lane-skew-gates:
+	$(LANE_SKEW_GATES) --odb $(CHECKS_ODB) --out $(CHECKS_OUT)/lane-skew-gates
+
+lane-skew-gates-bad:
+	@mkdir -p $(CHECKS_OUT)/lane-skew-gates-bad
+	NETLIST_ODB=$(CHECKS_ODB) BAD_ODB=$(CHECKS_OUT)/lane-skew-gates-bad/bad.odb $(CHECKS_OPENROAD) tests/cases/gate_bench_bad.tcl
+	$(call expect_failure,lane-skew-gates-bad,$(LANE_SKEW_GATES) --odb $(CHECKS_OUT)/lane-skew-gates-bad/bad.odb \
+	  --out $(CHECKS_OUT)/lane-skew-gates-bad,$(CHECKS_OUT)/lane-skew-gates-bad/check.log,^gate-bench: test=lane_skew: ERROR at .* latest by 8\.00 symbols: [0-9]+ flushes within the deskew budget)
