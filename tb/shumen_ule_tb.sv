@@ -3507,6 +3507,261 @@ module shumen_ule_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: lane resets that meet a cut frame in the event log
+
+  localparam int FRAME_CAUSE_CUT = 4;
+
+  task automatic read_event_lost(output int value);
+    logic [31:0] data;
+    reg_read(REG_EVENT_LOST, data);
+    value = data[15:0];
+  endtask
+
+  // Lane 0 is reset in the middle of a lone maximum frame and lanes 1 to 3 a set number of core
+  // cycles later, while the flush is still under way. For some delays the cut frame's CRC_ERROR
+  // falls among their LANE_RESET events, so the log has to keep the two sources apart.
+  task automatic staggered_lane_reset(input int delay, output bit met);
+    string name;
+    int first;
+    int lost_before;
+    int lost_after;
+    int nacs;
+    int flushes;
+    int cuts;
+    int nac_events;
+    int lane_resets;
+    int last_lane;
+    log_entry_t entry;
+
+    name = $sformatf("lanes 1 to 3 reset %0d core cycles after lane 0", delay);
+    note(name);
+    met = 0;
+    collect_events();
+    first = events.size();
+    read_event_lost(lost_before);
+    nacs = device.nacs_received;
+
+    // cut the frame with its last 40 pairs still to come
+    void'(device.send(rx_packet(delay % 2, MAX_PAYLOAD_BYTES)));
+    while (!(device.current_frame != null && device.current.size() < 40))
+      @(posedge core_clk);
+    #0.1;
+    rx_rst_n[0] = 1'b0;
+    fork
+      hold_rx_reset(0);
+      begin
+        count_edges_core(delay);
+        if (delay != 0)
+          #0.1;
+        rx_rst_n[1] = 1'b0;
+        rx_rst_n[2] = 1'b0;
+        rx_rst_n[3] = 1'b0;
+        fork
+          hold_rx_reset(1);
+          hold_rx_reset(2);
+          hold_rx_reset(3);
+        join
+      end
+    join
+
+    // restart the burst and let the device replay the cut frame
+    wait_ns(150.0);
+    burst_close(8);
+    burst_open_skewed(0, 3, 8, 5);
+    wait_quiet(8000.0, name, 1'b1);
+    if (device.nacs_received - nacs != 1)
+      report_error($sformatf("%s: the design sent %0d NACs, expected 1", name, device.nacs_received - nacs));
+
+    // tally the entries of the episode
+    collect_events();
+    read_event_lost(lost_after);
+    flushes = 0;
+    cuts = 0;
+    nac_events = 0;
+    lane_resets = 0;
+    last_lane = -1;
+    for (int index = first; index < events.size(); index++) begin
+      entry = events[index];
+      if (entry.code == EV_FLUSH && entry.data == CAUSE_LANE_RESET)
+        flushes++;
+      else if (entry.code == EV_LANE_RESET && entry.data < LANES && int'(entry.data) > last_lane) begin
+        lane_resets++;
+        last_lane = entry.data;
+      end else if (entry.code == EV_CRC_ERROR && entry.data == FRAME_CAUSE_CUT) begin
+        cuts++;
+        if (index > first && events[index - 1].code == EV_LANE_RESET && events[index - 1].stamp == entry.stamp)
+          met = 1;
+      end else if (entry.code == EV_NAC_SENT && entry.data == 0)
+        nac_events++;
+      else
+        report_error($sformatf("%s: event %0d (code 0x%02h data 0x%04h stamp %0d) does not belong to the episode",
+                               name, index, entry.code, entry.data, entry.stamp));
+    end
+    if (flushes != 1 || cuts != 1 || nac_events != 1)
+      report_error($sformatf("%s: %0d FLUSH (lane reset), %0d CRC_ERROR (cause 4) and %0d NAC_SENT events, expected one of each",
+                             name, flushes, cuts, nac_events));
+    if (lane_resets + lost_after - lost_before != LANES)
+      report_error($sformatf("%s: %0d LANE_RESET events logged and %0d lost, expected %0d in all",
+                             name, lane_resets, lost_after - lost_before, LANES));
+    else if (met)
+      note($sformatf("%s: %0d LANE_RESET events logged, %0d lost, CRC_ERROR in the cycle of a LANE_RESET",
+                     name, lane_resets, lost_after - lost_before));
+    else
+      note($sformatf("%s: %0d LANE_RESET events logged, %0d lost", name, lane_resets, lost_after - lost_before));
+  endtask
+
+  task automatic test_log_order();
+    int meetings;
+    bit met;
+    rx_cports = '{4, 9};
+    enable_cport_list();
+    set_profile(1'b0, 2400, 1'b0);
+    burst_open_skewed(0, 3, 8, 5);
+    settle_transmit();
+    wait_ns(300.0);
+
+    // The cut frame's CRC_ERROR comes a few cycles after the FLUSH, so the delays span it.
+    meetings = 0;
+    for (int delay = 0; delay < 10; delay++) begin
+      staggered_lane_reset(delay, met);
+      meetings += met;
+    end
+    if (meetings == 0)
+      report_error("no CRC_ERROR fell in the cycle of a LANE_RESET, so the run did not test what it is for");
+
+    stop_traffic();
+    wait_quiet(8000.0, "log order");
+    check_totals(1'b1, 1'b0, 10);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: compare event waiting in the log at a core reset
+
+  localparam int LOG_CPORT = 5;
+
+  longint core_release_cycle = 0;
+
+  always @(posedge core_rst_n)
+    core_release_cycle = core_cycles;
+
+  // The expected segment is held back until its frame is in the receive buffer, so its MISMATCH
+  // follows the segment's last beat by a fixed number of core cycles.
+  task automatic held_mismatch(input int tc, output longint last_beat_cycle);
+    packet frame_item;
+    packet expected;
+    longint done_before;
+    int good_before;
+    int good_after;
+    int waited;
+    frame_item = make_packet(tc, 64, LOG_CPORT, 1'b1);
+    expected = frame_item.copy();
+    expected.data[20] = expected.data[20] ^ 8'h01;
+    read_counter(CNT_RX_FRAMES_GOOD0 + tc, good_before);
+    exp_hold = 1;
+    queue_expected(expected);
+    cport_mismatches[LOG_CPORT]++;
+    mismatches_expected++;
+    void'(device.send(frame_item, INJECT_NONE, ALTER_NONE, 1'b1));
+
+    // wait for the frame to be accepted
+    good_after = good_before;
+    waited = 0;
+    while (good_after == good_before && waited < 100) begin
+      wait_ns(20.0);
+      read_counter(CNT_RX_FRAMES_GOOD0 + tc, good_after);
+      waited++;
+    end
+    if (good_after == good_before)
+      report_error("the frame for the held segment was not accepted");
+
+    // release the segment and note the cycle of its last beat
+    done_before = exp_done;
+    exp_hold = 0;
+    waited = 0;
+    while (exp_done == done_before && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (exp_done == done_before)
+      report_error("the held segment was not taken");
+    last_beat_cycle = core_cycles;
+  endtask
+
+  task automatic expect_log_empty(input string name);
+    expect_register(REG_EVENT_WRITE, 32'h0, $sformatf("EVENT_WRITE after %s", name));
+    expect_register(REG_EVENT_LOST, 32'h0, $sformatf("EVENT_LOST after %s", name));
+    for (int index = 0; index < 2; index++) begin
+      expect_register(REG_EVENT_LOG + 16'(8 * index), 32'h0, $sformatf("EVENT_LOG_LOW[%0d] after %s", index, name));
+      expect_register(REG_EVENT_LOG + 16'(8 * index + 4), 32'h0, $sformatf("EVENT_LOG_HIGH[%0d] after %s", index, name));
+    end
+  endtask
+
+  // The first event after a reset goes to entry 0. Returns the cycles from the segment's last
+  // beat to the cycle that the MISMATCH is stamped with.
+  task automatic first_event(input int tc, output int latency);
+    longint last_beat;
+    log_entry_t entry;
+    held_mismatch(tc, last_beat);
+    wait_quiet(4000.0, "segment after reset", 1'b1);
+    collect_events();
+    expect_register(REG_EVENT_LOST, 32'h0, "EVENT_LOST");
+    latency = -1;
+    if (events.size() != 1) begin
+      report_error($sformatf("%0d events logged since the reset, expected one MISMATCH", events.size()));
+      return;
+    end
+    entry = events[0];
+    if (entry.code != EV_MISMATCH || entry.data != LOG_CPORT)
+      report_error($sformatf("entry 0 holds code 0x%02h data 0x%04h, expected MISMATCH of CPort %0d",
+                             entry.code, entry.data, LOG_CPORT));
+    latency = int'(core_release_cycle + longint'(entry.stamp) - last_beat);
+    note($sformatf("MISMATCH in entry 0, stamped %0d cycles after the segment's last beat", latency));
+  endtask
+
+  // For one delay of the sweep the MISMATCH still waits in the log when the reset asserts, and
+  // nothing of it may be seen after the reset.
+  task automatic reset_with_event_waiting(input int delay);
+    string name;
+    longint last_beat;
+    name = $sformatf("core_rst_n %0d cycles after the last beat of a differing segment", delay);
+    note(name);
+    held_mismatch(delay % 2, last_beat);
+    repeat (delay) @(posedge core_clk);
+    #0.1;
+    pulse_resets(1'b1, 1'b0, 4'h0);
+    enable_cport_list();
+    burst_open_skewed(0, 3, 8, 5);
+    settle_transmit();
+    expect_log_empty(name);
+  endtask
+
+  task automatic test_log_reset();
+    int latency;
+    int centre;
+    rx_cports = '{LOG_CPORT};
+    enable_cport_list();
+    set_profile(1'b0, 2400, 1'b0);
+    burst_open_skewed(0, 3, 8, 5);
+    settle_transmit();
+    expect_log_empty("power-on");
+
+    // sweep the reset over the cycles around the MISMATCH
+    first_event(0, centre);
+    if (centre < 4)
+      centre = 4;
+    for (int delay = centre - 4; delay <= centre + 4; delay++) begin
+      reset_with_event_waiting(delay);
+      first_event(delay % 2, latency);
+      if (latency >= 0 && latency != centre)
+        report_error($sformatf("MISMATCH stamped %0d cycles after the last beat, %0d in the first episode", latency, centre));
+    end
+
+    stop_traffic();
+    wait_quiet(8000.0, "log reset");
+    check_totals(1'b1, 1'b1, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   initial begin : main
     real factor;
@@ -3556,6 +3811,8 @@ module shumen_ule_tb;
       "bad_same_cycle": test_bad_same_cycle();
       "replay_hold": test_replay_hold();
       "lane_skew": test_lane_skew();
+      "log_order": test_log_order();
+      "log_reset": test_log_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
