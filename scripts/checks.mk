@@ -183,8 +183,8 @@ x-check-netlist-bad:
 	$(call expect_failure,x-check-netlist-bad,$(X_CHECK_NETLIST) --odb $(CHECKS_OUT)/x-check-netlist-bad/bad.odb \
 	  --out $(CHECKS_OUT)/x-check-netlist-bad,$(CHECKS_OUT)/x-check-netlist-bad/check.log,UNKNOWN reg_ack)
 
-# Lane skew at the deskew budget and one symbol beyond it, and the workload, on the netlist of the
-# latest database, and on a copy in which lane 1 never shows its marker to deskew
+# Lane skew at the deskew budget, one symbol beyond it and at 19 symbols, and the workload, on the
+# netlist of the latest database, and on a copy in which lane 1 never shows its marker to deskew
 LANE_SKEW_GATES = timeout $(CHECKS_TIMEOUT) python3 scripts/gate_bench.py --threads $(CHECKS_THREADS) \
                   --timeout $(CHECKS_TIMEOUT) --liberty $(CHECKS_LIBS)
 

@@ -23,6 +23,7 @@ RUNS = [
     ("test=lane_skew", ["+test=lane_skew"], ["skew8_spread_symbols", "skew8_flushes", "skew8_rx_mbyte_s", "cycles"]),
     ("test=lane_skew,skew=9", ["+test=lane_skew", "+skew=9"],
      ["skew9_spread_symbols", "skew9_flushes", "skew9_rx_mbyte_s", "cycles"]),
+    ("test=lane_skew,skew=19", ["+test=lane_skew", "+skew=19"], ["skew19_spread_symbols", "skew19_flushes", "cycles"]),
     ("test=workload", ["+test=workload"], ["rx_mbyte_s", "tx_mbyte_s", "cycles"]),
 ]
 SEED = "+verilator+seed+1"
