@@ -10,13 +10,9 @@ the block in the chip. The ports and registers are specified in the Shumen-ULE
 interface document, and the floorplan and clocking in the Shumen-ULE design
 plan.
 
-Every figure here names the run it comes from. The committed views, the pin
-table and the clock insertion table are those of run r06, the closure run (see
-the README for its sign-off verdict). The other tables still give the figures
-of run r05, the frozen RTL taken to GDS with the upper grid ECO, and are
-marked r05. Between the two runs the floorplan, the outline, the pins and the
-grid stayed the same, and the clock tree and the scan chains changed, so read
-the r05 scan and timing figures as indicative.
+Every figure here names the run it comes from. The committed views and every
+table are those of run r07, the release run (see the README for its sign-off
+verdict).
 
 Hand-off views
 ==============
@@ -111,7 +107,7 @@ The kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform)
 hold one RC corner. Sign-off extracts once and times the slow, typical and
 fast corners on that one extraction, so ``make views`` copies the flow's SPEF
 under each corner name. The three SPEF files are equal, and they equal
-sign-off's own extraction of r05 apart from the date in the header.
+sign-off's own extraction of r07 apart from the date in the header.
 
 Checks and committed views
 --------------------------
@@ -119,14 +115,14 @@ Checks and committed views
 ``make views`` reads its outputs back in a fresh OpenROAD session and fails
 if a session fails or any view is missing or empty. The check compares the
 LEF, the netlist and the timing models with the database and traces the scan
-chains. It reported the following for r05.
+chains. It reported the following for r07.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - r05
+     - r07
    * - Outline
      - 196.56 x 196.56 um bounding square, the L as two rectangles
    * - Signal pins
@@ -137,14 +133,14 @@ chains. It reported the following for r05.
      - ``VDD`` with 36 straps on M8 and 36 on M9, ``VSS`` with 36 on M8 and
        37 on M9, exactly the database's
    * - Netlist
-     - 63,610 instances (63,591 cells and 19 SRAMs), no filler, tap or decap
+     - 54,097 instances (54,078 cells and 19 SRAMs), no filler, tap or decap
    * - Scan chains
      - 8 chains traced from ``scan_in`` to ``scan_out`` (see Scan)
    * - Timing models
      - 561 pins, 2 power pins and 865 timing groups each
 
 ``make views-bad`` shows the same check failing on damaged copies of the
-views. ``make views-commit VIEWS_RUN=r05`` checks the sums of a complete
+views. ``make views-commit VIEWS_RUN=r07`` checks the sums of a complete
 build, copies the LEF and the three models into ``views/``, and writes the pin
 and insertion tables of this guide from them. Each committed view starts with
 a header that names ``make views`` and ``flow/views.tcl``, and holds no date,
@@ -164,7 +160,7 @@ the bounding square, the L has the corners (S, 0), (D, 0), (D, D), (0, D),
    :widths: 50 50
 
    * - Figure
-     - r05
+     - r07
    * - S
      - 98.28 um
    * - D
@@ -823,9 +819,9 @@ read, and your own constraints must keep its ports within the budgets above.
        at 1, the scan port budgets, and one core period on every functional
        port
 
-Both modes met setup and hold at every corner in sign-off on r05, with
-``core_clk`` setup at +25.1 ps (SS), ``shift`` setup at +481.4 ps (SS) and
-hold at +5.6 ps (FF) in both modes.
+Both modes met setup and hold at every corner in sign-off on r07, with
+``core_clk`` setup at +25.2 ps (SS), ``shift`` setup at +483.7 ps (SS), and
+hold at FF of +6.4 ps in ``func`` and +2.5 ps in ``shift``.
 
 Scan
 ====
@@ -835,7 +831,7 @@ flip-flop on one of eight chains, stitched after placement. A DLLx1 lockup
 latch, transparent while its clock is low, stands wherever a chain passes
 from one clock tree to the next. SDFH shifts through its inverting QN output,
 so take each chain's inversions from the netlist. The chains below were traced
-in the r05 database by the check of ``make views``.
+in the r07 database by the check of ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -843,8 +839,8 @@ in the r05 database by the check of ``make views``.
 
    * - Chain
      - Ports
-     - Flip-flops, r05
-     - Lockup latches, r05
+     - Flip-flops, r07
+     - Lockup latches, r07
    * - 0 to 5
      - ``scan_in[0:5]``, ``scan_out[0:5]``
      - 1,527 each
@@ -861,10 +857,8 @@ in the r05 database by the check of ``make views``.
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive the 100 MHz scan
 clock on ``core_clk``. The clock muxes then feed the rx and tx trees from
 ``core_clk``. Time ``scan_in`` and ``scan_out`` with the ``shift`` SDC. In
-``func`` both ``test_mode`` and ``scan_en`` must be 0. In r05 the ports
-``scan_out[0]``, ``[1]``, ``[3]``, ``[4]`` and ``[5]`` are driven straight by
-the last flip-flop of their chain, with no output buffer. The next placement
-adds the buffers.
+``func`` both ``test_mode`` and ``scan_en`` must be 0. Every ``scan_in`` and
+``scan_out`` port has its own buffer at the pin.
 
 Power
 =====
@@ -880,7 +874,7 @@ these points from the routed database for sign-off's IR drop analysis.
    :widths: 50 25 25
 
    * - Figure
-     - r05
+     - r07
      - Source
    * - ``VDD`` bumps and feed points
      - 19 bumps, 52 points
@@ -889,13 +883,13 @@ these points from the routed database for sign-off's IR drop analysis.
      - 16 bumps, 44 points
      - Sign-off's feed points
    * - Power at SS on the workload (estimate)
-     - 142.3 mW, of which 121.0 mW in the 19 SRAMs
+     - 142.2 mW, of which 121.0 mW in the 19 SRAMs
      - Sign-off power
    * - Current per rail at 0.63 V (estimate)
      - 226 mA, about 11.9 mA a ``VDD`` bump and 14.1 mA a ``VSS`` bump
      - From the power
    * - Static IR drop on ``VDD`` (estimate)
-     - 2.07% (13.1 mV)
+     - 2.00% (12.6 mV)
      - Sign-off ir
    * - Static IR drop on ``VSS`` (estimate)
      - 2.70% (17.0 mV)
@@ -903,10 +897,11 @@ these points from the routed database for sign-off's IR drop analysis.
 
 The drop is the block's own, with ideal supplies at the feed points, against a
 limit of 3% (18.9 mV at SS). The worst point of both rails is at the replay
-buffers in the lower right corner (near x = 192 um, y = 63 um). Your grid's
-drop down to the feed points adds to the block's own, so the chip's IR budget
-must leave the block its 3% share. The current per bump is an average, and the
-bumps nearest the replay buffers carry more.
+buffers along the right edge (near x = 192 um, at y = 21 um on ``VDD`` and
+y = 63 um on ``VSS``). Your grid's drop down to the feed points adds to the
+block's own, so the chip's IR budget must leave the block its 3% share. The
+current per bump is an average, and the bumps nearest the replay buffers carry
+more.
 
 Estimates
 =========
@@ -939,7 +934,7 @@ The block expects these things of the PHY's digital section in the notch.
 What was not tried
 ==================
 
-The views of r05 were built and checked by ``make views``, built a second
-time and found equal byte for byte, and compared by sign-off's ``rebuilt``
-check. They have not yet been read into a chip floorplan or a chip timing
-run, and the GDS of r05 has not been through the DRC deck.
+The views of r07 were built and checked by ``make views`` and compared by
+sign-off's ``rebuilt`` check. They have not yet been read into a chip
+floorplan or a chip timing run. Sign-off's drc check ran the deck on 80 of the
+GDS's 400 windows, and the rest of the GDS has not been through it.

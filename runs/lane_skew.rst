@@ -226,12 +226,12 @@ Lines from the 19-symbol run::
 
 The testbench refuses no value of ``+skew``. Runs at 21 to 28, 32, 40, 48, 64, 128 and 1,000 symbols also passed, with every burst given up. From 25 symbols on, a burst can raise more than one cause-2 flush. At 28 symbols the two flushes of one burst are logged 26 or 27 cycles apart, which fits the late marker arriving after the first flush and starting a new wait. The count of flushes over the run is 8 up to 24 symbols, 11 at 25, 14 at 26, 16 from 27 to 40, 18 at 48 and 24 from 64 on. Below 2 symbols the pattern breaks down, since the lanes at ``S/2 - 1`` and ``S - 3`` would need negative offsets. At 1, 0 and -1 another lane comes out latest, and the run fails on its own check of the pattern (``burst opened with lane 1 latest by 1.00 symbols, wanted lane 0 by 1``).
 
-A run at 19 or 20 symbols gives up every burst, so it covers the marker timeout and its flush on the RTL. Neither is among the extra bench runs of the sign-off configuration yet.
+A run at 19 or 20 symbols gives up every burst, so it covers the marker timeout and its flush on the RTL. The 19-symbol run is an extra bench run of the sign-off configuration.
 
 Runs on the final netlist
 =========================
 
-The runs at 8 and 9 symbols and the ``workload`` run were repeated on the netlist of the final database of r06 after the corrected clock tree ECO, with the testbench of commit 1eb9566 and Verilator 5.046. The runs on the final layout are to follow. You can repeat them on any routed database::
+The runs at 8 and 9 symbols and the ``workload`` run were first repeated on the netlist of the final database of r06 after the corrected clock tree ECO, with the testbench of commit 1eb9566 and Verilator 5.046 (the table below). The runs on the final layout, r07, follow it, with the 19-symbol run added. You can repeat them on any routed database::
 
     make lane-skew-gates THREADS=3 CHECKS_ODB=build/r06_eco2/results/asap7/shumen_ule/base/6_final.odb
 
@@ -289,9 +289,33 @@ To see the check fail, ``make lane-skew-gates-bad`` copies the database and ties
 
 Note that the ``workload`` run fails on this netlist too (``rx_mbyte_s`` 0.0), so the bad input shows the check failing on a broken deskew, not a fault that only the skew runs would find.
 
+On the final layout
+-------------------
+
+``make own-checks`` ran the four cases on the netlist of r07's final database, the layout of release 1.0, with the testbench of commit 7a4c9f9, and ``make own-checks-bad`` saw the damaged copy fail. Every run passed with the RTL's figures, and in the 19-symbol run every burst was given up by a cause-2 flush with nothing passed on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures on the r07 netlist
+     - Result
+   * - ``+test=lane_skew``
+     - ``skew8_spread_symbols`` 8.00, ``skew8_flushes`` 0, ``skew8_rx_mbyte_s`` 4,661.3, ``cycles`` 28,804
+     - pass, 8 of 8 absorbed
+   * - ``+test=lane_skew +skew=9``
+     - ``skew9_spread_symbols`` 9.00, ``skew9_flushes`` 0, ``skew9_rx_mbyte_s`` 4,661.9, ``cycles`` 28,615
+     - pass, 8 of 8 absorbed
+   * - ``+test=lane_skew +skew=19``
+     - ``skew19_spread_symbols`` 19.00, ``skew19_flushes`` 8, ``cycles`` 22,210
+     - pass, 8 of 8 flushed, nothing passed on
+   * - ``+test=workload``
+     - ``rx_mbyte_s`` 4,665.7, ``tx_mbyte_s`` 4,664.4, ``cycles`` 19,297
+     - pass
+
 Not in this record
 ==================
 
-Both RTL runs are in the sign-off configuration as extra bench runs. The ``bench`` check runs only the design's own twelve runs, so these two run under ``coverage`` and ``mutants`` alone. The runs beyond 9 symbols were made on the RTL only.
+The runs at 8, 9 and 19 symbols are in the sign-off configuration as extra bench runs. The ``bench`` check runs only the design's own twelve runs, so these run under ``coverage`` and ``mutants`` alone. The other runs beyond 9 symbols were made on the RTL only.
 
-On the netlist the three runs were made from a start of zeros only, while the sign-off's ``gatesim`` check runs each case from three random starts and from all ones. They were not made on the synthesized netlist, nor on the final layout, whose runs are to follow. The ``lane-skew-gates`` targets are not part of ``make own-checks``.
+On the netlist the runs were made from a start of zeros only, while the sign-off's ``gatesim`` check runs each case from three random starts and from all ones. They were not made on the synthesized netlist. The marker timeout in ALIGNED, with markers more than 16 cycles apart after an absorbed burst, was not reached on the RTL or on the netlist.
