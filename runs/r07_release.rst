@@ -150,3 +150,22 @@ The shift hold at FF, +2.5 ps from ``scan_in[2]`` to the first scan input of its
 r05's +5.6 ps and r06's +6.9 ps. The path starts at the port with no input delay, the budget of
 the ``shift`` mode's scan ports, and the hold margin of the flow's repair (15 ps) was met there on
 estimated wires. Hold in ``func`` at FF, +6.4 ps, is better than r05's.
+
+Repeat from a clean checkout
+============================
+
+Run r08 repeated ``make signoff THREADS=8`` from a clean checkout of commit 0961f3c, which holds
+r07's views and records and the same flow (``excerpts/r08_signoff.txt``). Synthesis, the
+floorplan and placement gave databases equal byte for byte to r07's, and the tree and global
+route gave equal logs and figures, with databases that differ only in the order of the supply
+nets' pin lists. Detailed routing then went its own way (9,928 violations after the first pass,
+against 9,787) and converged to 0. The routed block differs a little from r07's: setup +18.1 ps
+at SS, hold +4.9 ps (``func``) and +3.8 ps (``shift``) at FF, core_clk 299.8 ps and 57.9 ps::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL shumen_ule (not signed off): 29 passed; failed: rebuilt
+
+Every check passed but ``rebuilt``, whose timing models differ from r07's committed ones in 295
+to 386 entries (an input capacitance of 5.29 against 5.47 fF, constraint values 1 to 2 ps apart).
+The committed views therefore match only the build they were made from, and a clean build is
+not repeated exactly past global routing. The release stands on r07's layout.

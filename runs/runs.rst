@@ -107,6 +107,16 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - 50,016
      - 14,064
+   * - r08
+     - repeat of r07 from a clean checkout of commit 0961f3c
+     - GDS, whole signoff run
+     - +18.1, extracted
+     - 0
+     - +23.0 slow, +4.9 fast (func), +3.8 fast (shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -116,6 +126,6 @@ On the r05 layout, the frozen RTL's, signoff ran its layout and timing checks (`
 
 Run r06 is the closure run (``r06_closure.rst``, ``excerpts/r06_flow.txt``, ``excerpts/r06_signoff.txt``): the outline frozen at S = 98.28 um, the whole grid drawn at the floorplan, the chains stitched again leaf by leaf after the tree with delay cells free for hold repair (``r05_scan_hold.rst``), the tree balanced after it is built, and a clock tree ECO on the routed database.
 
-Run r07 is the release run (``r07_release.rst``, ``excerpts/r07_flow.txt``, ``excerpts/r07_signoff.txt``): r06's flow with a buffer added at any ``scan_in`` port left without one when the chains are stitched again, and a 15% slew margin in the repair at global route.
+Run r07 is the release run (``r07_release.rst``, ``excerpts/r07_flow.txt``, ``excerpts/r07_signoff.txt``): r06's flow with a buffer added at any ``scan_in`` port left without one when the chains are stitched again, and a 15% slew margin in the repair at global route. Run r08 repeated it from a clean checkout: equal through global route, a different detailed routing, and every sign-off check passed but ``rebuilt``, since its timing models differ from r07's committed ones (``excerpts/r08_signoff.txt``).
 
 Records: ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

@@ -40,6 +40,10 @@ Release 1.0 is signed off. The whole `signoff run signoff/shumen_ule.toml --rele
 
 Run r07 was built from a clean checkout by `make signoff`. The signoff run at its end ended `SIGNOFF FAIL`, with 27 checks passed: electrical failed only on its three pending rows, since the slew at FF and the `scan_in[0]` port buffer, r06's misses, now pass, and rebuilt was open because the committed timing models were r06's. The rows were removed and r07's models committed (the LEF abstract was unchanged), and the release run followed on the same layout without a new build. `make signoff` stops before the own checks on a FAIL verdict, so they were run by `make -k own-checks own-checks-bad` on the same build.
 
+A second build from a clean checkout, r08 (`make signoff THREADS=8` at the commit that holds r07's views), repeated r07 through global routing, but its detailed routing took another path. It passed 29 checks and failed `rebuilt` alone, since its timing models differ from r07's committed ones by 1 to 2 ps and 0.2 fF in a few hundred entries (`runs/excerpts/r08_signoff.txt`). So `make signoff` from a clean checkout does not give `SIGNOFF PASS` by itself: the committed views match only the build they came from, and detailed routing here is not repeated exactly. This is open.
+
+Release 1.0 is declared in `doc/release_notes.rst` at the commit that holds these figures. CI (`.ci/run`, which calls `make check`) passed in 24 minutes from a clean checkout with an empty HOME.
+
 Open, and not a sign-off check:
 
 - `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle.
