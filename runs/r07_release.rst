@@ -169,3 +169,11 @@ Every check passed but ``rebuilt``, whose timing models differ from r07's commit
 to 386 entries (an input capacitance of 5.29 against 5.47 fF, constraint values 1 to 2 ps apart).
 The committed views therefore match only the build they were made from, and a clean build is
 not repeated exactly past global routing. The release stands on r07's layout.
+
+The route guides of the two runs are equal, and the globally routed databases, written as DEF,
+differ in four lines: the order of the ``VDD`` and ``VSS`` pins of the eight ``scan_in`` buffers
+and five lockup latches that stitching adds after the tree. Those cells reach the supply nets only
+through the flow's later ``global_connect``, which takes them in an order of its own. Connecting
+their supply pins in the stitching step, as each cell is made, would give detailed routing equal
+inputs. That change has not been tried, and whether detailed routing on 8 threads then repeats
+exactly is not known.
