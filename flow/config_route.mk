@@ -12,7 +12,9 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 # Timing repair after the tree, once the constraints are read again (cts_post.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired 20 ps past zero: in r07 the 15 ps kept at global route fell to 2.5 ps at FF on the
+# extracted layout (scan_in[2] to its first flip-flop in shift) and to 6.4 ps (an SRAM's ce_in)
+export HOLD_SLACK_MARGIN      = 20
 # Setup is repaired 10 ps past zero: in r04 the slow corner lost 4.4 ps from global route to the
 # extracted layout and missed by 0.4 ps on one core_clk endpoint
 export SETUP_SLACK_MARGIN     = 10

@@ -1,5 +1,6 @@
 # Clock tree completion and timing repair
 
+source $::env(FLOW_SCRIPTS)/supplies.tcl
 set block [ord::get_db_block]
 
 # Find the buffers of the tree below a net, through buffers only
@@ -141,6 +142,7 @@ dict for {name net_name} $::sram_clock_nets {
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
+  connect_supplies $buffer
   set clock_net [odb::dbNet_create $block clknet_sram_$index]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -275,6 +277,7 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
     set pad [odb::dbInst_create $block $pad_master clkpad_[llength $padded]]
     $pad setLocation {*}[$leaf getLocation]
     $pad setPlacementStatus PLACED
+    connect_supplies $pad
     set pad_net [odb::dbNet_create $block clknet_pad_[llength $padded]]
     $pad_net setSigType CLOCK
     [$pad findITerm A] connect $parent

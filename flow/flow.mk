@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
 
 # Placement
 $(FLOW_STAMPS)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk,$(PLACE_DONT_USE))
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/supplies.tcl flow/config.mk,$(PLACE_DONT_USE))
 
 $(FLOW_WORK)/placed.odb: $(FLOW_STAMPS)/place.sum
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-place
@@ -149,7 +149,7 @@ flow-congestion: $(FLOW_WORK)/placed.odb
 # config.mk, and always run on 8 threads.
 ROUTE_CONFIG   = flow/config_route.mk
 ROUTE_THREADS  = 8
-CTS_SCRIPTS    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_stitch.tcl flow/supplies.tcl
 FINISH_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 
 ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -1,5 +1,7 @@
 # Scan chain stitching
 
+source $::env(FLOW_SCRIPTS)/supplies.tcl
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -240,6 +242,7 @@ proc port_buffer {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  connect_supplies $buffer
   return $buffer
 }
 
@@ -309,6 +312,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lassign [$previous_inst getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
+      connect_supplies $latch
       set previous_net [output_net $latch Q]
       incr lockups
       puts "scan: chain $chain passes from $previous_root to $root through [$latch getName]"
