@@ -342,11 +342,13 @@ at symbol position 0.
 
 The receiver reads the four lanes in lockstep once it has found the marker on
 all of them. It flushes all four lanes, logs ``FLUSH`` and waits for the next
-burst when a lane's buffer fills (cause 0), when some but not all lanes have
-shown their marker word for 16 core cycles (cause 2), or when some but not all
-lanes show a marker word in one group (cause 3). Such a group is not passed on.
-A burst in which every lane starts a new marker word at the same group is taken
-as a new burst.
+burst when a lane's buffer fills (cause 0), when some but not all lanes show a
+marker word in one group (cause 3), or, while it still searches for the markers
+after a reset or a flush, when some but not all lanes have shown their marker
+word for 16 core cycles (cause 2). Such a group is not passed on. A burst in
+which every lane starts a new marker word at the same group is taken as a new
+burst. Once the lanes are read in lockstep, a new burst waits for its late
+lane with no time limit, and only a full buffer ends the wait.
 
 Each lane scrambles its own symbols in both directions. A 16-bit state is
 loaded with 0xFFFF on the marker word. For every lane symbol after the marker
