@@ -3,9 +3,10 @@
 # Run under OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py PLACED.odb flow/config.mk flow/flow.mk
 
 import re
-import sys
 
 import odb
+
+from check_common import Check
 
 FROZEN_SIDE = 98.28
 UTILIZATION_RANGE = (0.50, 0.65)
@@ -298,11 +299,4 @@ def main(odb_path, config_path, flow_path):
 
 
 if __name__ == "__main__":
-    try:
-        if len(sys.argv) != 4:
-            raise RuntimeError("usage: check_floorplan.py PLACED.odb CONFIG.mk FLOW.mk")
-        status = main(*sys.argv[1:])
-    except Exception as error:
-        print(f"check_floorplan: could not run: {error!r}")
-        status = 2
-    sys.exit(status)
+    Check("check_floorplan").guard(main, "check_floorplan.py PLACED.odb CONFIG.mk FLOW.mk")

@@ -63,6 +63,15 @@ define corner_sessions
 	exit $$status
 endef
 
+# Damage a copy of the latest database with a tests/cases script and expect the check to fail on
+# it: $(1) target, $(2) damage script, $(3) check command without --odb and --out, $(4) pattern
+define bad_netlist
+	@mkdir -p $(CHECKS_OUT)/$(1)
+	NETLIST_ODB=$(CHECKS_ODB) BAD_ODB=$(CHECKS_OUT)/$(1)/bad.odb $(CHECKS_OPENROAD) tests/cases/$(2)
+	$(call expect_failure,$(1),$(3) --odb $(CHECKS_OUT)/$(1)/bad.odb \
+	  --out $(CHECKS_OUT)/$(1),$(CHECKS_OUT)/$(1)/check.log,$(4))
+endef
+
 own-checks: gray-skew clock-tree slvt-share utilization-l scan-shift x-check x-check-netlist lane-skew-gates
 
 own-checks-bad: gray-skew-bad clock-tree-bad slvt-share-bad utilization-l-bad scan-shift-bad x-check-bad \
@@ -156,10 +165,7 @@ scan-shift:
 	$(SCAN_SHIFT) --odb $(CHECKS_ODB) --out $(CHECKS_OUT)/scan-shift
 
 scan-shift-bad:
-	@mkdir -p $(CHECKS_OUT)/scan-shift-bad
-	NETLIST_ODB=$(CHECKS_ODB) BAD_ODB=$(CHECKS_OUT)/scan-shift-bad/bad.odb $(CHECKS_OPENROAD) tests/cases/scan_shift_bad.tcl
-	$(call expect_failure,scan-shift-bad,$(SCAN_SHIFT) --odb $(CHECKS_OUT)/scan-shift-bad/bad.odb \
-	  --out $(CHECKS_OUT)/scan-shift-bad,$(CHECKS_OUT)/scan-shift-bad/check.log,chain 3: .* FAIL$$)
+	$(call bad_netlist,scan-shift-bad,scan_shift_bad.tcl,$(SCAN_SHIFT),chain 3: .* FAIL$$)
 
 # Four-state reset check of the RTL
 x-check:
@@ -178,10 +184,7 @@ x-check-netlist:
 	$(X_CHECK_NETLIST) --odb $(CHECKS_ODB) --out $(CHECKS_OUT)/x-check-netlist
 
 x-check-netlist-bad:
-	@mkdir -p $(CHECKS_OUT)/x-check-netlist-bad
-	NETLIST_ODB=$(CHECKS_ODB) BAD_ODB=$(CHECKS_OUT)/x-check-netlist-bad/bad.odb $(CHECKS_OPENROAD) tests/cases/x_check_netlist_bad.tcl
-	$(call expect_failure,x-check-netlist-bad,$(X_CHECK_NETLIST) --odb $(CHECKS_OUT)/x-check-netlist-bad/bad.odb \
-	  --out $(CHECKS_OUT)/x-check-netlist-bad,$(CHECKS_OUT)/x-check-netlist-bad/check.log,UNKNOWN reg_ack)
+	$(call bad_netlist,x-check-netlist-bad,x_check_netlist_bad.tcl,$(X_CHECK_NETLIST),UNKNOWN reg_ack)
 
 # Lane skew at the deskew budget, one symbol beyond it and at 19 symbols, and the workload, on the
 # netlist of the latest database, and on a copy in which lane 1 never shows its marker to deskew
@@ -192,7 +195,4 @@ lane-skew-gates:
 	$(LANE_SKEW_GATES) --odb $(CHECKS_ODB) --out $(CHECKS_OUT)/lane-skew-gates
 
 lane-skew-gates-bad:
-	@mkdir -p $(CHECKS_OUT)/lane-skew-gates-bad
-	NETLIST_ODB=$(CHECKS_ODB) BAD_ODB=$(CHECKS_OUT)/lane-skew-gates-bad/bad.odb $(CHECKS_OPENROAD) tests/cases/gate_bench_bad.tcl
-	$(call expect_failure,lane-skew-gates-bad,$(LANE_SKEW_GATES) --odb $(CHECKS_OUT)/lane-skew-gates-bad/bad.odb \
-	  --out $(CHECKS_OUT)/lane-skew-gates-bad,$(CHECKS_OUT)/lane-skew-gates-bad/check.log,^gate-bench: test=lane_skew: ERROR at .* latest by 8\.00 symbols: [0-9]+ flushes within the deskew budget)
+	$(call bad_netlist,lane-skew-gates-bad,gate_bench_bad.tcl,$(LANE_SKEW_GATES),^gate-bench: test=lane_skew: ERROR at .* latest by 8\.00 symbols: [0-9]+ flushes within the deskew budget)

@@ -17,6 +17,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import x_check
+from check_common import Check
 
 # Each run with the figures it must print
 RUNS = [
@@ -29,18 +30,11 @@ RUNS = [
 SEED = "+verilator+seed+1"
 SHOWN_LINE = re.compile(r"^\[[0-9.]+ ns\] lane [0-9] latest by|^stopping after")
 
-
-def log(message):
-    print(f"gate-bench: {message}", flush=True)
-
-
-def fail(message):
-    log(f"FAIL, {message}")
-    sys.exit(2)
-
+check = Check("gate-bench")
+log, fail = check.log, check.fail
 
 # Print x_check's progress lines under this script's name
-x_check.log = log
+x_check.check = check
 
 
 def run_measured(command, log_file, timeout, **options):
@@ -204,8 +198,7 @@ def main():
     for name, verdict, _ in results:
         print(f"{name:<42} {verdict}")
     if any(verdict == "ERROR" for _, verdict, _ in results):
-        log("FAIL, some runs could not be judged")
-        sys.exit(2)
+        fail("some runs could not be judged")
     failed = [name for name, verdict, _ in results if verdict != "PASS"]
     if failed:
         log(f"FAIL, {len(failed)} of {len(RUNS)} runs failed: {', '.join(failed)}")

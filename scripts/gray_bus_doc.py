@@ -3,8 +3,9 @@
 
 import argparse
 import csv
-import sys
 from pathlib import Path
+
+from check_common import Check
 
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 BUSES = {
@@ -16,10 +17,7 @@ BUSES = {
     "tx_fifo_read": "u_tx_fifo.read_gray",
 }
 
-
-def fail(message):
-    print(f"gray-bus-doc: FAIL, {message}", flush=True)
-    sys.exit(2)
+fail = Check("gray-bus-doc").fail
 
 
 def read_table(path, corner):

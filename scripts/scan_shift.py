@@ -6,38 +6,17 @@ import csv
 import os
 import random
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+from check_common import Check
 
 HERE = Path(__file__).parent
 CHAINS = 8
 SIMULATION_LINE = re.compile(r"^scan-shift: |^- S i m u l a t i o n   R e p o r t|^- Verilator: |^- \S+:\d+: Verilog \$finish$")
 
-
-def log(message):
-    print(f"scan-shift: {message}", flush=True)
-
-
-def fail(message):
-    log(f"FAIL, {message}")
-    sys.exit(2)
-
-
-def run(command, log_file, timeout, **options):
-    log(f"running {Path(command[0]).name}, log in {log_file}")
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=timeout, **options)
-    except subprocess.TimeoutExpired:
-        fail(f"{Path(command[0]).name} timed out after {timeout} s")
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    Path(log_file).write_text(result.stdout)
-    if result.returncode != 0:
-        print(result.stdout[-3000:])
-        fail(f"{Path(command[0]).name} exited with {result.returncode}")
-    return result.stdout
+check = Check("scan-shift")
+log, fail, run = check.log, check.fail, check.run_step
 
 
 def stitch_lengths(path):

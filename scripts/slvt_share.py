@@ -3,10 +3,11 @@
 # Run under OpenROAD's Python: openroad -python -exit scripts/slvt_share.py DATABASE.odb CSV
 
 import re
-import sys
 from pathlib import Path
 
 import odb
+
+from check_common import Check
 
 LIMIT = 0.35
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
@@ -64,11 +65,4 @@ def main(odb_path, csv_path):
 
 
 if __name__ == "__main__":
-    try:
-        if len(sys.argv) != 3:
-            raise RuntimeError("usage: slvt_share.py DATABASE.odb CSV")
-        status = main(*sys.argv[1:])
-    except Exception as error:
-        print(f"slvt-share: could not run: {error!r}")
-        status = 2
-    sys.exit(status)
+    Check("slvt-share").guard(main, "slvt_share.py DATABASE.odb CSV")

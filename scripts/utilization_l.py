@@ -6,10 +6,11 @@
 # the fill cells, decaps among them, are left out.
 
 import re
-import sys
 from pathlib import Path
 
 import odb
+
+from check_common import Check
 
 # The outline rounds S up to two rows and ten sites (up to 0.6 points) and estimates the taps,
 # so the floorplan may sit up to one point from the target
@@ -117,11 +118,4 @@ def main(odb_path, stage, csv_path):
 
 
 if __name__ == "__main__":
-    try:
-        if len(sys.argv) != 4:
-            raise RuntimeError("usage: utilization_l.py DATABASE.odb floorplan|placed|routed CSV")
-        status = main(*sys.argv[1:])
-    except Exception as error:
-        print(f"utilization-l: could not run: {error!r}")
-        status = 2
-    sys.exit(status)
+    Check("utilization-l").guard(main, "utilization_l.py DATABASE.odb floorplan|placed|routed CSV")
