@@ -28,7 +28,7 @@ Every figure below comes from run r07, built from a clean checkout of commit 859
 | SLVT share of cells | at most 35% | 3.77% | own check `slvt-share` |
 | Slew, each pin | at most the Liberty limit (320 ps) | 286.9 ps worst, SS | signoff electrical |
 | Coverage, lines and branches | at least 90% | 99.9% and 99.5% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 90% by the design's own bench (27 of 30, 18 of 20), which binds at a release; 93.3% and 90% with the extra bench runs in r07's run | signoff mutants | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 90% by the design's own bench (27 of 30, 18 of 20), which binds at a release; 93.3% and 90% with the extra bench runs in r07's run | signoff mutants |
 | Static IR drop, SS, bumps at 43.2 um | at most 3% | 2.70% (17.0 mV) on VSS, 2.00% on VDD | signoff ir |
 | Hold cells | none set | 2,091 (2,008 HB delay cells, 83 buffers), against 11,263 in r05 | `runs/r07_release.rst` |
 | Routing, DRC, LVS | clean | 0 router violations, no drc marker beyond the rules that stock blocks break too, GDS traced whole | signoff routing, drc, lvs |
