@@ -12,9 +12,10 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 # Timing repair after the tree, once the constraints are read again (cts_post.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
-# Hold is repaired 20 ps past zero: in r07 the 15 ps kept at global route fell to 2.5 ps at FF on the
-# extracted layout (scan_in[2] to its first flip-flop in shift) and to 6.4 ps (an SRAM's ce_in)
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired 15 ps past zero. At 20 ps (r09) the repair after the tree took 9,211 endpoints
+# instead of 1,988 and added 7,000 delay cells, 8% of the cell area, to raise the worst hold at FF
+# from +6.4 to +8.9 ps.
+export HOLD_SLACK_MARGIN      = 15
 # Setup is repaired 10 ps past zero: in r04 the slow corner lost 4.4 ps from global route to the
 # extracted layout and missed by 0.4 ps on one core_clk endpoint
 export SETUP_SLACK_MARGIN     = 10

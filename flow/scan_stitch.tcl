@@ -93,7 +93,20 @@ if {$scan_order eq "tree"} {
   }
   set removed 0
   set latches 0
-  foreach net [lsort -unique $scan_nets] {
+
+  # Walk the nets in the order of their flip-flops in the database. Sorted as Tcl handles, which are
+  # addresses, the nets and cells were destroyed in another order in each run, and the cells made
+  # next took their free slots in another order too (r09, r10). A net taken out on the way back
+  # from an earlier one is skipped.
+  set net_names [dict create]
+  foreach net $scan_nets {
+    dict set net_names [$net getName] 1
+  }
+  foreach name [dict keys $net_names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     while {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
       set driver [driver_of $net]
       if {$driver eq "NULL"} {
@@ -231,14 +244,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
-# Make a BUFx2 at a port's pin, for the detailed placement after stitching to legalize
-proc port_buffer {bterm} {
+# Make a buffer at a port's pin, for the detailed placement after stitching to legalize
+proc port_buffer {bterm {master_name BUFx2_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set name [string map {\[ _ \] {}} [$bterm getName]]_buffer
   while {[$block findInst $name] ne "NULL"} {
     append name _1
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -286,7 +299,10 @@ proc scan_in_net {bterm} {
   if {$::scan_order ne "tree"} {
     return $net
   }
-  set buffer [port_buffer $bterm]
+  # Take each chain's input through a delay cell. The shift budget gives scan_in no hold time
+  # against the tree's mean arrival, and in r07 the BUFx2 here left +2.5 ps at FF, 12.5 ps less than
+  # global route had estimated.
+  set buffer [port_buffer $bterm HB4xp67_ASAP7_75t_L]
   [$buffer findITerm A] connect $net
   puts "scan: [$bterm getName] received through [$buffer getName]"
   return [output_net $buffer Y]
