@@ -94,3 +94,52 @@ first flip-flop of a chain can be clocked later than the mean. Each ``scan_in`` 
 chain through an HB4xp67 delay cell instead of a BUFx2. Sign-off's electrical check counts the
 delay cell as the port's buffer: on a copy of r09's database with the eight buffers swapped, it
 passed 13 of 13 items.
+
+r11 and r12: the same commit twice
+==================================
+
+Runs r11 and r12 were built from two clean checkouts of commit add5880, r11 by ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` and r12 by ``make global-route THREADS=8``
+(``excerpts/r11_r12_repeat.txt``). Every database through global routing, and the route guides,
+are equal byte for byte. The one difference is the order of two ``set_timing_derate`` lines in the
+SDC that the flow writes after global routing, which sign-off and the hook scripts do not read. A
+second detailed routing was not run beside r11, because two at once would need more than the
+machine's 47 GB, so whether detailed routing on 8 threads repeats exactly from equal databases is
+not yet shown.
+
+r11 carried on to sign-off. Detailed routing converged to 0 violations (9,886, 1,308, 708, 14, 1,
+1, then 0). With the margin back at 15 ps the final database holds 2,090 hold cells (2,007 HB
+delay cells), as r07 did. The repair of the flow resized six of the eight ``scan_in`` delay cells
+to BUFx2 again, and two remain HB4xp67. The worst hold in ``shift`` at FF is now the SRAM path that
+also binds ``func``, and no ``scan_in`` path is among the worst paths reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07
+     - r09
+     - r11
+   * - Setup, func, SS / TT / FF (ps)
+     - +25.2 / +125.9 / +165.1
+     - +18.8 / +116.3 / +159.8
+     - +22.5 / +132.7 / +173.9
+   * - Hold, func, SS / FF (ps)
+     - +23.0 / +6.4
+     - +35.7 / +8.9
+     - +25.0 / +6.3
+   * - Hold, shift, SS / FF (ps)
+     - +9.7 / +2.5
+     - +21.7 / +8.9
+     - +25.0 / +6.3
+   * - Hold cells
+     - 2,091
+     - 9,125
+     - 2,090
+
+Sign-off ended ``SIGNOFF FAIL shumen_ule (not signed off): 28 passed; failed: rebuilt``, with
+rebuilt comparing r11's models with r09's committed ones (``excerpts/r11_signoff.txt``). The own
+checks passed on the r11 layout and failed on each bad input (``excerpts/r11_own_checks.txt``):
+core_clk 300.5 ps of insertion and 58.9 ps of skew at SS, SLVT 3.77%, 55.56% over the L after
+routing. r11's models, pin and insertion tables and figures were then committed, and rebuilt
+passes against the r11 build. Setup at SS, +22.5 ps, stays below r05's +25.1 ps.

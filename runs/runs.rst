@@ -137,6 +137,26 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 17,370 after the first pass (r09: 17,309)
      - 50,016
      - 14,064
+   * - r11
+     - frozen RTL, clean checkout, flow of commit add5880
+     - GDS, whole signoff run
+     - +22.5, extracted
+     - 0
+     - +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
+   * - r12
+     - repeat of r11 from a clean checkout of commit add5880
+     - global route (databases equal to r11's byte for byte)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 50,016
+     - 14,064
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -148,6 +168,6 @@ Run r06 is the closure run (``r06_closure.rst``, ``excerpts/r06_flow.txt``, ``ex
 
 Run r07 is the release run (``r07_release.rst``, ``excerpts/r07_flow.txt``, ``excerpts/r07_signoff.txt``): r06's flow with a buffer added at any ``scan_in`` port left without one when the chains are stitched again, and a 15% slew margin in the repair at global route. Run r08 repeated it from a clean checkout: equal through global route, a different detailed routing, and every sign-off check passed but ``rebuilt``, since its timing models differ from r07's committed ones (``excerpts/r08_signoff.txt``).
 
-Runs r09 and r10 (``r09_repeat.rst``, ``excerpts/r09_signoff.txt``, ``excerpts/r09_own_checks.txt``, ``excerpts/r10_repeat.txt``) tried a hold margin of 20 ps, which passed every sign-off check but ``rebuilt`` at the cost of 7,000 more delay cells, and found why two builds of one commit part in detailed routing: stitching destroyed cells in an order that followed their addresses, so the cells made after it stood in the database in another order each run.
+Runs r09 and r10 (``r09_repeat.rst``, ``excerpts/r09_signoff.txt``, ``excerpts/r09_own_checks.txt``, ``excerpts/r10_repeat.txt``) tried a hold margin of 20 ps, which passed every sign-off check but ``rebuilt`` at the cost of 7,000 more delay cells, and found why two builds of one commit part in detailed routing: stitching destroyed cells in an order that followed their addresses, so the cells made after it stood in the database in another order each run. Runs r11 and r12 (``excerpts/r11_r12_repeat.txt``, ``excerpts/r11_signoff.txt``, ``excerpts/r11_own_checks.txt``) built the fixed flow twice: equal databases through global route, and r11 passed every sign-off check but ``rebuilt``, against r09's models.
 
 Records: ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

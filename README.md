@@ -40,15 +40,15 @@ Release 1.0 is signed off. The whole `signoff run signoff/shumen_ule.toml --rele
 
 Run r07 was built from a clean checkout by `make signoff`. The signoff run at its end ended `SIGNOFF FAIL`, with 27 checks passed: electrical failed only on its three pending rows, since the slew at FF and the `scan_in[0]` port buffer, r06's misses, now pass, and rebuilt was open because the committed timing models were r06's. The rows were removed and r07's models committed (the LEF abstract was unchanged), and the release run followed on the same layout without a new build. `make signoff` stops before the own checks on a FAIL verdict, so they were run by `make -k own-checks own-checks-bad` on the same build.
 
-A second build from a clean checkout, r08 (`make signoff THREADS=8` at the commit that holds r07's views), repeated r07 through global routing, but its detailed routing took another path. It passed 29 checks and failed `rebuilt` alone, since its timing models differ from r07's committed ones by 1 to 2 ps and 0.2 fF in a few hundred entries (`runs/excerpts/r08_signoff.txt`). So `make signoff` from a clean checkout does not give `SIGNOFF PASS` by itself: the committed views match only the build they came from, and detailed routing here is not repeated exactly. This is open.
+Release 1.0 is tagged `v1.0` (commit b0bcbfd) and declared in `doc/release_notes.rst`. Later commits are not a release: they carry the views and records of later runs, and the table above stays release 1.0's. CI (`.ci/run`, which calls `make check`) passed in 28 minutes from a clean checkout with an empty HOME at commit b7461ba.
 
-Release 1.0 is declared in `doc/release_notes.rst` at the commit that holds these figures. CI (`.ci/run`, which calls `make check`) passed in 24 minutes from a clean checkout with an empty HOME.
+`make signoff` from a clean checkout has not yet given `SIGNOFF PASS` by itself, so the design at the latest commit is not signed off. The committed views must equal the ones that a build makes, and two builds of one commit differed after global routing, r07 and r08 first, then r09 and r10 (`runs/r09_repeat.rst`). The cause was in the flow. The stitching step destroyed cells in the order of their Tcl handles, which are addresses, so the cells that it made next stood in the database in another order each run, and detailed routing started from a database ordered differently. DEF output is sorted and did not show it. Since commit add5880, two clean builds, r11 and r12, give databases equal byte for byte through global routing (`runs/excerpts/r11_r12_repeat.txt`). Run r11 carried on to sign-off with a hold margin of 15 ps and a delay cell at each `scan_in`: setup +22.5 ps at SS, hold +6.3 ps at FF in both modes, core_clk 300.5 ps and 58.9 ps, 2,090 hold cells. It ended `SIGNOFF FAIL shumen_ule (not signed off): 28 passed; failed: rebuilt`, since the committed models were then r09's, and the own checks passed on its layout and failed on each bad input (`runs/excerpts/r11_signoff.txt`, `runs/excerpts/r11_own_checks.txt`). Its models and figures are now committed. The next clean `make signoff THREADS=8` at this commit shows whether detailed routing on 8 threads repeats from equal databases, which has not been run.
 
 Open, and not a sign-off check:
 
 - `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle.
-- Hold in `shift` at FF is +2.5 ps, on the path from `scan_in[2]` to its chain's first scan input, below the +5.6 ps of r05. Hold in `func` at FF is +6.4 ps.
-- The marker timeout in ALIGNED, with markers more than 16 cycles apart after an absorbed burst, is not reached by any run. The interface document applies the timeout in every state, while the plan and the RTL apply it in SEARCH only.
+- Setup at SS is +22.5 ps in r11, below r05's +25.1 ps. Hold at FF is +6.3 ps in both modes, on an SRAM's `ce_in`. A hold margin of 20 ps (r09) gave +8.9 ps for 7,000 more delay cells and cost 6 ps of setup, and was taken back. The flow's repair resized six of the eight `scan_in` delay cells back to BUFx2.
+- A new burst that deskew meets while it reads in lockstep (ALIGNED), with its markers more than 16 cycles apart, is not run. The interface document now states, as the plan and the RTL do, that the 16-cycle marker timeout applies only while deskew searches, so such a burst waits for its late lane until a buffer fills.
 - Mutant survivors at release: `tx_arbiter.sv:163` and `event_log.sv:38` (`older`), each caught by an extra bench run (`replay_hold`, `log_order`) that a release leaves out; `reg_port.sv:205` (bit 26 of `RX_FRAMES_GOOD0`, which needs 2^26 frames); `event_log.sv:38` (`pending_valid`) and `transport_compare.sv:145`, which show nothing at the ports in any run tried (`doc/release_notes.rst`).
 - Sign-off's drc ran the deck on 80 of the die's 400 windows.
 
