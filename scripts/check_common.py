@@ -1,4 +1,4 @@
-# Helpers of the own checks
+# Shared code of the own checks
 
 import subprocess
 import sys
