@@ -206,17 +206,44 @@ $(FLOW_RESULTS)/5_route_routed.odb: $(FLOW_STAMPS)/route.sum
 	@grep -E "Total wire length|Total number of vias|violations" $(FLOW_LOGS)/5_2_route.log | tail -4
 	mv $(FLOW_RESULTS)/5_route.odb $@
 
-# Clock tree ECO on the routed database, which the final stage then reads as 5_route.odb
+# Clock tree ECO on the routed database
 $(FLOW_STAMPS)/clock_eco.sum: $(FLOW_RESULTS)/5_route_routed.odb FORCE
 	$(call content_stamp,$(FLOW_RESULTS)/5_route_routed.odb flow/clock_eco.tcl flow/clock_eco_apply.tcl $(FUNC_SDC),)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/clock_eco.sum
+$(FLOW_RESULTS)/5_4_clock_eco.odb: $(FLOW_STAMPS)/clock_eco.sum
 	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(FLOW_RESULTS)/5_4_clock_eco_plan.odb \
 	  ECO_SWAPS=$(FLOW_RESULTS)/5_4_clock_eco_swaps.txt ECO_LIBS="$(SLOW_LIBS)" MODE_SDC="$(FUNC_SDC)" \
 	  $(FLOW_OPENROAD) flow/clock_eco.tcl > $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
 	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$@ ECO_SWAPS=$(FLOW_RESULTS)/5_4_clock_eco_swaps.txt \
 	  $(FLOW_OPENROAD) flow/clock_eco_apply.tcl >> $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
 	@grep "^eco:" $(FLOW_LOGS)/5_4_clock_eco.log
+
+# Setup ECO on the routed database: logic cells of the paths under SETUP_ECO_TARGET at SS go to
+# SLVT, and each swap that leaves a hold path under HOLD_ECO_FLOOR at FF, in either mode, is taken
+# back. The cells keep their footprint and pins, so the routing stands. The final stage reads the
+# result as 5_route.odb.
+SETUP_ECO_TARGET = 40
+HOLD_ECO_FLOOR   = 15
+SETUP_ECO_SWAPS  = $(FLOW_RESULTS)/5_5_setup_eco_swaps.txt
+SETUP_ECO_SPEF   = $(FLOW_RESULTS)/5_5_setup_eco.spef
+SETUP_ECO_LOG    = $(FLOW_LOGS)/5_5_setup_eco.log
+define setup_eco_session
+	ECO_STEP=$(1) ECO_LIBS="$(2)" MODE_NAME=$(3) MODE_SDC="$(4)" ECO_IN_ODB=$(FLOW_RESULTS)/5_4_clock_eco.odb ECO_OUT_ODB=$@ \
+	  ECO_SWAPS=$(SETUP_ECO_SWAPS) ECO_SPEF=$(SETUP_ECO_SPEF) SETUP_ECO_TARGET=$(SETUP_ECO_TARGET) \
+	  HOLD_ECO_FLOOR=$(HOLD_ECO_FLOOR) $(FLOW_OPENROAD) flow/setup_eco.tcl >> $(SETUP_ECO_LOG) 2>&1 || \
+	  { tail -20 $(SETUP_ECO_LOG); exit 1; }
+endef
+
+$(FLOW_STAMPS)/setup_eco.sum: $(FLOW_RESULTS)/5_4_clock_eco.odb FORCE
+	$(call content_stamp,$(FLOW_RESULTS)/5_4_clock_eco.odb flow/setup_eco.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SETUP_ECO_TARGET) $(HOLD_ECO_FLOOR))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/setup_eco.sum
+	@rm -f $(SETUP_ECO_LOG)
+	$(call setup_eco_session,pick,$(SLOW_LIBS),func,$(FUNC_SDC))
+	$(call setup_eco_session,hold,$(FAST_LIBS),func,$(FUNC_SDC))
+	$(call setup_eco_session,hold,$(FAST_LIBS),shift,$(SHIFT_SDC))
+	$(call setup_eco_session,apply,,,)
+	@grep -E "^(eco:|worst slack)" $(SETUP_ECO_LOG)
 
 # Final database, parasitics and report, then GDS with the platform's layer map
 $(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb FORCE
