@@ -11,8 +11,8 @@ shumen_ule,exceptions,31
 shumen_ule,hold_slack_ns,0.006269
 shumen_ule,max_delays_ns,0.833
 shumen_ule,period_ns,0.8333
-shumen_ule,power_mw,142.161
-shumen_ule,setup_slack_ns,0.022471
+shumen_ule,power_mw,142.182
+shumen_ule,setup_slack_ns,0.031308
 shumen_ule,synth_cells,49997
 shumen_ule,timed_endpoints,51668
 shumen_ule,wire_length_um,309710
