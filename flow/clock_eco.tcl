@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 puts "eco: $swapped clock gates and buffers swapped to SLVT"
 clock_summary after
 
-# Write the swaps as a list, which flow/clock_eco_apply.tcl makes on the routed database as read.
+# Write the swaps as a list, which flow/eco_apply.tcl makes on the routed database as read.
 # Extraction rewrites the wires of the session's database: written after it, r06 lost 8 M2 wires
 # in its GDS and broke about 27,000 routing rules.
 set file [open $::env(ECO_SWAPS) w]

@@ -208,14 +208,14 @@ $(FLOW_RESULTS)/5_route_routed.odb: $(FLOW_STAMPS)/route.sum
 
 # Clock tree ECO on the routed database
 $(FLOW_STAMPS)/clock_eco.sum: $(FLOW_RESULTS)/5_route_routed.odb FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/5_route_routed.odb flow/clock_eco.tcl flow/clock_eco_apply.tcl $(FUNC_SDC),)
+	$(call content_stamp,$(FLOW_RESULTS)/5_route_routed.odb flow/clock_eco.tcl flow/eco_apply.tcl $(FUNC_SDC),)
 
 $(FLOW_RESULTS)/5_4_clock_eco.odb: $(FLOW_STAMPS)/clock_eco.sum
 	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$(FLOW_RESULTS)/5_4_clock_eco_plan.odb \
 	  ECO_SWAPS=$(FLOW_RESULTS)/5_4_clock_eco_swaps.txt ECO_LIBS="$(SLOW_LIBS)" MODE_SDC="$(FUNC_SDC)" \
 	  $(FLOW_OPENROAD) flow/clock_eco.tcl > $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
 	ECO_IN_ODB=$(FLOW_RESULTS)/5_route_routed.odb ECO_OUT_ODB=$@ ECO_SWAPS=$(FLOW_RESULTS)/5_4_clock_eco_swaps.txt \
-	  $(FLOW_OPENROAD) flow/clock_eco_apply.tcl >> $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
+	  $(FLOW_OPENROAD) flow/eco_apply.tcl >> $(FLOW_LOGS)/5_4_clock_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_clock_eco.log; exit 1; }
 	@grep "^eco:" $(FLOW_LOGS)/5_4_clock_eco.log
 
 # Setup ECO on the routed database: logic cells of the paths under SETUP_ECO_TARGET at SS go to
@@ -235,14 +235,15 @@ define setup_eco_session
 endef
 
 $(FLOW_STAMPS)/setup_eco.sum: $(FLOW_RESULTS)/5_4_clock_eco.odb FORCE
-	$(call content_stamp,$(FLOW_RESULTS)/5_4_clock_eco.odb flow/setup_eco.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SETUP_ECO_TARGET) $(HOLD_ECO_FLOOR))
+	$(call content_stamp,$(FLOW_RESULTS)/5_4_clock_eco.odb flow/setup_eco.tcl flow/eco_apply.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SETUP_ECO_TARGET) $(HOLD_ECO_FLOOR))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/setup_eco.sum
 	@rm -f $(SETUP_ECO_LOG)
 	$(call setup_eco_session,pick,$(SLOW_LIBS),func,$(FUNC_SDC))
 	$(call setup_eco_session,hold,$(FAST_LIBS),func,$(FUNC_SDC))
 	$(call setup_eco_session,hold,$(FAST_LIBS),shift,$(SHIFT_SDC))
-	$(call setup_eco_session,apply,,,)
+	ECO_IN_ODB=$(FLOW_RESULTS)/5_4_clock_eco.odb ECO_OUT_ODB=$@ ECO_SWAPS=$(SETUP_ECO_SWAPS) \
+	  $(FLOW_OPENROAD) flow/eco_apply.tcl >> $(SETUP_ECO_LOG) 2>&1 || { tail -20 $(SETUP_ECO_LOG); exit 1; }
 	@grep -E "^(eco:|worst slack)" $(SETUP_ECO_LOG)
 
 # Final database, parasitics and report, then GDS with the platform's layer map

@@ -1,31 +1,8 @@
 # Setup ECO on the routed block
 
 set step $::env(ECO_STEP)
-if {$step ni {pick hold apply}} {
-  error "eco: ECO_STEP must be pick, hold or apply, not $step"
-}
-
-# Make the kept swaps on the routed database as read. Extraction rewrites the wires of its session's
-# database, so the swaps are never written from the sessions that time them.
-if {$step eq "apply"} {
-  read_db $::env(ECO_IN_ODB)
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set file [open $::env(ECO_SWAPS)]
-  set swaps [read $file]
-  close $file
-  set count 0
-  foreach {name original faster} $swaps {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $original || [$db findMaster $faster] eq "NULL"} {
-      error "eco: cannot swap $name from $original to $faster"
-    }
-    $inst swapMaster [$db findMaster $faster]
-    incr count
-  }
-  puts "eco: $count cells swapped to SLVT on the routed database"
-  write_db $::env(ECO_OUT_ODB)
-  exit
+if {$step ni {pick hold}} {
+  error "eco: ECO_STEP must be pick or hold, not $step"
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -37,7 +14,9 @@ read_db $::env(ECO_IN_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Extract the routed wires once, at the slow corner's step, and read the same SPEF at the fast one
+# Extract the routed wires once, at the slow corner's step, and read the same SPEF at the fast one.
+# Extraction rewrites the wires of its session's database, so flow/eco_apply.tcl makes the kept
+# swaps on the routed database as read.
 if {$step eq "pick"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -96,7 +75,7 @@ if {$step eq "pick"} {
           }
           set twin [slvt_twin $inst]
           if {$twin ne "NULL"} {
-            lappend swaps [$inst getName] [$master getName] [$twin getName]
+            lappend swaps [$inst getName] [$twin getName]
             $inst swapMaster $twin
             incr count
           }
@@ -119,12 +98,12 @@ if {$step eq "pick"} {
 # under the floor, in this session's mode
 set floor $::env(HOLD_ECO_FLOOR)
 set picked {}
-foreach {name original faster} [read_swaps] {
+foreach {name faster} [read_swaps] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
-  dict set picked $name [list $original $faster]
+  dict set picked $name [list [[$inst getMaster] getName] $faster]
 }
 report_worst_slack -min -digits 1
 dict for {name masters} $picked {
@@ -156,7 +135,7 @@ for {set round 1} {$round <= 6} {incr round} {
 report_worst_slack -min -digits 1
 set swaps {}
 dict for {name masters} $picked {
-  lappend swaps $name {*}$masters
+  lappend swaps $name [lindex $masters 1]
 }
 write_swaps $swaps
 puts "eco: $::env(MODE_NAME), [dict size $picked] swaps kept"

@@ -1,21 +1,21 @@
-# Clock tree ECO, swaps made on the routed database
+# Vt swaps on the routed database
 
 read_db $::env(ECO_IN_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Swap each listed cell to its SLVT twin
+# Swap each listed cell to its listed master
 set file [open $::env(ECO_SWAPS)]
 set swaps [read $file]
 close $file
 set count 0
 foreach {name master} $swaps {
   set inst [$block findInst $name]
-  set faster [$db findMaster $master]
-  if {$inst eq "NULL" || $faster eq "NULL"} {
+  set swapped [$db findMaster $master]
+  if {$inst eq "NULL" || $swapped eq "NULL"} {
     error "eco: cannot swap $name to $master"
   }
-  $inst swapMaster $faster
+  $inst swapMaster $swapped
   incr count
 }
 puts "eco: $count cells swapped on the routed database"
