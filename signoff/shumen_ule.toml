@@ -96,15 +96,16 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 
 # directed runs: receive buffer rows at the credit limit, transmit reset during a replayed frame,
 # lane skew at the deskew budget, one symbol beyond it and far enough beyond it for the marker
-# timeout to flush every burst, lane resets whose events meet a cut frame's in the log, and a core
-# reset while a compare event waits in the log. The run of two bad frames in one cycle fails on the
+# timeout to flush every burst, lane resets whose events meet a cut frame's in the log, a core
+# reset while a compare event waits in the log, and new bursts met in lockstep reading with a lane
+# 19, 28 and 40 symbols late. The run of two bad frames in one cycle fails on the
 # frozen RTL, and a failing run here stops coverage and mutants, so make bench-misses runs it.
 [[extra_bench]]
 top = "shumen_ule_tb"
 files = ["model/shumen_ref_pkg.sv", "tb/shumen_ule_tb.sv"]
 inc = ["tb", "model"]
 plusargs = ["+test=buffer_rows", "+test=replay_hold", "+test=lane_skew", "+test=lane_skew +skew=9",
-            "+test=lane_skew +skew=19", "+test=log_order", "+test=log_reset"]
+            "+test=lane_skew +skew=19", "+test=log_order", "+test=log_reset", "+test=aligned_late"]
 
 # hand-off views, copied into views/ from one build of make views
 [[rebuilt]]

@@ -1898,6 +1898,8 @@ module shumen_ule_tb;
   task automatic test_resets();
     logic [31:0] data;
     int flushes;
+    int meetings;
+    bit met;
     rx_cports = '{1, 2};
     enable_cport_list();
     set_profile(1'b0, 2400, 1'b1);
@@ -1947,6 +1949,21 @@ module shumen_ule_tb;
       expect_events(EV_FLUSH, CAUSE_LANE_RESET, lane + 1, lane + 1, "FLUSH (lane reset)");
       expect_events(EV_FLUSH, CAUSE_TIMEOUT, 0, lane + 1, "FLUSH (marker timeout)");
     end
+
+    // Step lanes 1 to 3's reset later until the cut frame's CRC_ERROR has met three LANE_RESET
+    // events. As the delay grows it meets lane 3's first, so only the later meetings leave a
+    // LANE_RESET behind the CRC_ERROR for the log to hold back.
+    stop_traffic();
+    wait_quiet(10000.0, "before staggered lane resets");
+    meetings = 0;
+    for (int delay = 0; delay < 10 && meetings < 3; delay++) begin
+      staggered_lane_reset(delay, met);
+      meetings += met;
+    end
+    if (meetings < 2)
+      report_error($sformatf("the cut frame's CRC_ERROR met %0d LANE_RESET events, so the log order went untested", meetings));
+    rx_feed = 1;
+    tx_feed = 1;
 
     // every reset together at its minimum length, a register request held across them
     note("all resets together, a register request held across them");
@@ -3051,6 +3068,7 @@ module shumen_ule_tb;
     device.withhold_afc = 0;
     wait_quiet(4000.0, "replay boundaries");
     afc_during_replay();
+    replay_hold_case(10);
 
     device.replays_allowed = 0;
     wait_quiet(4000.0, "replay");
@@ -3507,6 +3525,96 @@ module shumen_ule_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: a new burst met in lockstep reading, its late lane beyond the marker timeout
+
+  // Up to 19 symbols the early lane holds at most 7 of its 8 words, by the deskew budget's
+  // three entries of delay. From 36 symbols on it has written 9 words before the late marker
+  // word exists, so the buffer must fill first.
+  localparam int ALIGNED_ABSORBED_LIMIT = 19;
+  localparam int ALIGNED_FULL_LIMIT = 36;
+
+  task automatic aligned_late_burst(input int late, input int symbols);
+    logic [31:0] status;
+    int first;
+    int bad_before;
+    int bad_after;
+    int flush_causes [$];
+    bit flushed;
+    string name;
+
+    // enter lockstep reading with a burst inside the budget
+    skew_burst(late, 8, "burst from SEARCH", flushed);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      report_error($sformatf("STATUS is 0x%08h after a burst inside the deskew budget, deskew not locked", status));
+
+    name = $sformatf("lane %0d %0d symbols late in lockstep reading", late, symbols);
+    collect_events();
+    first = events.size();
+    read_counter(CNT_RX_FRAMES_BAD, bad_before);
+    skew_burst(late, symbols, "new burst in lockstep reading", flushed);
+    read_counter(CNT_RX_FRAMES_BAD, bad_after);
+    collect_events();
+    for (int index = first; index < events.size(); index++)
+      if (events[index].code == EV_FLUSH)
+        flush_causes.push_back(events[index].data);
+
+    // no marker timeout in lockstep reading: only a full buffer ends the wait
+    if (!flushed) begin
+      if (symbols >= ALIGNED_FULL_LIMIT)
+        report_error($sformatf("%s: taken whole, but the early lane must have filled its buffer", name));
+      if (flush_causes.size() != 0)
+        report_error($sformatf("%s: taken whole, yet %0d FLUSH events logged", name, flush_causes.size()));
+      else
+        note($sformatf("%s: new burst taken whole, no FLUSH", name));
+    end else begin
+      if (symbols <= ALIGNED_ABSORBED_LIMIT)
+        report_error($sformatf("%s: flushed, but the early lane holds at most 7 words", name));
+      if (flush_causes.size() == 0 || flush_causes[0] != CAUSE_FULL)
+        report_error($sformatf("%s: first FLUSH has cause %0d, expected %0d (buffer full)", name,
+                               flush_causes.size() ? flush_causes[0] : -1, CAUSE_FULL));
+      else if (flush_causes.size() > 2 || (flush_causes.size() == 2 && flush_causes[1] != CAUSE_TIMEOUT))
+        report_error($sformatf("%s: %0d FLUSH events, causes %p, expected buffer full and at most one marker timeout",
+                               name, flush_causes.size(), flush_causes));
+      else
+        note($sformatf("%s: flushed as full, FLUSH causes %p", name, flush_causes));
+      if (bad_after != bad_before)
+        report_error($sformatf("%s: RX_FRAMES_BAD rose by %0d with no frame open at the flush", name, bad_after - bad_before));
+    end
+  endtask
+
+  task automatic test_aligned_late();
+    int flushes;
+    skew_limit = 40;
+    rx_cports = '{0, 3, 7, 9};
+    enable_cport_list();
+    set_profile(1'b0, 2400, 1'b1);
+    rx_feed_length = 288;
+    tx_feed_length = 288;
+    rx_feed = 1;
+    tx_feed = 1;
+    settle_transmit();
+    skew_flushes = 0;
+
+    aligned_late_burst(2, 19);
+    aligned_late_burst(0, 28);
+    aligned_late_burst(3, 40);
+
+    // a burst well within the budget brings back what a flush lost
+    stop_traffic();
+    burst_open_skewed(0, 2, 5, 1);
+    wait_quiet(12000.0, "aligned late", 1'b1);
+    check_totals(1'b1, 1'b0, skew_flushes);
+    collect_events();
+    flushes = count_events(EV_FLUSH);
+    expect_events(EV_FLUSH, CAUSE_FULL, 1, flushes, "FLUSH (buffer full)");
+    expect_events(EV_FLUSH, CAUSE_MISALIGNED, 0, 0, "FLUSH (markers misaligned)");
+    expect_events(EV_CRC_ERROR, -1, 0, 0, "CRC_ERROR");
+    expect_events(EV_SYMBOL_ERROR, -1, 0, 0, "SYMBOL_ERROR");
+    burst_close(6);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: lane resets that meet a cut frame in the event log
 
   localparam int FRAME_CAUSE_CUT = 4;
@@ -3774,7 +3882,7 @@ module shumen_ule_tb;
 
     // The skew runs put every lane on one frequency with its symbol slots in step with the others,
     // so that a spread of whole symbols is exact and does not drift during the run.
-    if (test_name == "lane_skew")
+    if (test_name == "lane_skew" || test_name == "aligned_late")
       for (int lane = 0; lane < LANES; lane++) begin
         rx_ppm[lane] = 120.0;
         rx_phase[lane] = 0.10 + lane * NOMINAL_LINE_PERIOD / 4.0 / (1.0 + rx_ppm[lane] * 1.0e-6);
@@ -3789,6 +3897,7 @@ module shumen_ule_tb;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "nac_latency": watchdog_ns = 40000.0;
+      "resets": watchdog_ns = 100000.0;
       default: watchdog_ns = 60000.0;
     endcase
     $display("shumen_ule_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period);
@@ -3813,6 +3922,7 @@ module shumen_ule_tb;
       "lane_skew": test_lane_skew();
       "log_order": test_log_order();
       "log_reset": test_log_reset();
+      "aligned_late": test_aligned_late();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
