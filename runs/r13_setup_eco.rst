@@ -94,3 +94,62 @@ Sign-off ended ``SIGNOFF PASS shumen_ule: 30 passed``, with frozen, antenna, lev
 applicable and every figure equal to the recorded ones. This is the first clean checkout that
 ``make signoff`` has taken to ``SIGNOFF PASS`` with no step by hand. Its setup at SS is r11's
 +22.5 ps, since commit 19124d1 has no setup ECO.
+
+r14 and r15: the setup ECO from a clean build
+=============================================
+
+With r11e's models and figures committed and the setup ECO in the flow, r13's checkout was brought
+to commit 7bdbbcb and ``make signoff THREADS=6`` run again in it (r14, ``excerpts/r14_signoff.txt``,
+``excerpts/r14_own_checks.txt``). The stages up to detailed routing were kept, since the content of
+their inputs had not changed, and the clock tree ECO, the setup ECO, the final stage and the views
+ran again. Their databases and views are equal to r11e's byte for byte. Sign-off ended ``SIGNOFF
+PASS shumen_ule: 30 passed``, and the own checks passed and failed on each bad input: core_clk
+300.5 ps of insertion and 58.9 ps of skew at SS, as before the ECO, and SLVT 4.08% of the cells.
+
+Run r15 was built by ``make signoff THREADS=8`` from a clean checkout of commit 8f12742, the flow
+and testbench of r14 (``excerpts/r15_signoff.txt``, ``excerpts/r15_own_checks.txt``). Its databases
+through the final stage are equal to r11e's byte for byte.
+Detailed routing took r11's passes again, its GDS equals r14's but for the dates in its records, and
+its views equal the committed ones. Sign-off ended ``SIGNOFF PASS shumen_ule: 30 passed``, with
+frozen, antenna, levels and faults not applicable, rebuilt and record passing against the
+committed models and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07 (release 1.0)
+     - r13
+     - r15
+   * - Setup, func, SS / TT / FF (ps)
+     - +25.2 / +125.9 / +165.1
+     - +22.5 / +132.7 / +173.9
+     - +31.3 / +134.6 / +173.9
+   * - Hold, func, SS / FF (ps)
+     - +23.0 / +6.4
+     - +25.0 / +6.3
+     - +25.0 / +6.3
+   * - Hold, shift, SS / FF (ps)
+     - +9.7 / +2.5
+     - +25.0 / +6.3
+     - +25.0 / +6.3
+   * - core_clk insertion / skew, SS (ps)
+     - 302.1 / 59.7
+     - 300.5 / 58.9
+     - 300.5 / 58.9
+   * - Worst slew, SS / FF (ps)
+     - 286.9 / 277.2
+     - 304.0 / 307.6
+     - 304.0 / 307.6
+   * - SLVT share
+     - 3.77%
+     - 3.77%
+     - 4.08%
+   * - Power, SS, workload (mW)
+     - 142.2
+     - 142.16
+     - 142.18
+   * - Sign-off
+     - PASS (release run)
+     - PASS
+     - PASS

@@ -157,6 +157,46 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - not run
      - 50,016
      - 14,064
+   * - r11e
+     - r11's routed database through the clock tree ECO, the setup ECO, the final stage and the views at commit b24852e
+     - GDS, whole signoff run
+     - +31.3, extracted
+     - 0
+     - +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
+   * - r13
+     - frozen RTL, clean checkout of commit 19124d1 (r11's flow)
+     - GDS, whole signoff run, SIGNOFF PASS
+     - +22.5, extracted
+     - 0
+     - +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
+   * - r14
+     - r13's checkout brought to commit 7bdbbcb (flow of 8f12742), from the clock tree ECO on
+     - GDS, whole signoff run, SIGNOFF PASS
+     - +31.3, extracted
+     - 0
+     - +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
+   * - r15
+     - frozen RTL, clean checkout of commit 8f12742
+     - GDS, whole signoff run, SIGNOFF PASS
+     - +31.3, extracted
+     - 0
+     - +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -170,4 +210,6 @@ Run r07 is the release run (``r07_release.rst``, ``excerpts/r07_flow.txt``, ``ex
 
 Runs r09 and r10 (``r09_repeat.rst``, ``excerpts/r09_signoff.txt``, ``excerpts/r09_own_checks.txt``, ``excerpts/r10_repeat.txt``) tried a hold margin of 20 ps, which passed every sign-off check but ``rebuilt`` at the cost of 7,000 more delay cells, and found why two builds of one commit part in detailed routing: stitching destroyed cells in an order that followed their addresses, so the cells made after it stood in the database in another order each run. Runs r11 and r12 (``excerpts/r11_r12_repeat.txt``, ``excerpts/r11_signoff.txt``, ``excerpts/r11_own_checks.txt``) built the fixed flow twice: equal databases through global route, and r11 passed every sign-off check but ``rebuilt``, against r09's models.
 
-Records: ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
+Run r11e (``r13_setup_eco.rst``) took r11's routed database through a new setup ECO, which swaps the cells of the paths under 40 ps at SS to SLVT and takes back each swap that leaves a hold path under 15 ps at FF: setup at SS rose from +22.5 to +31.3 ps with hold unchanged. Run r13 (``excerpts/r13_repeat.txt``, ``excerpts/r13_own_checks.txt``), a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing and was the first clean build to end ``SIGNOFF PASS``. Run r14 brought r13's checkout to the setup ECO flow, and run r15 built that flow from a clean checkout (``excerpts/r14_signoff.txt``, ``excerpts/r15_signoff.txt``): both rebuilt r11e's databases and views byte for byte and ended ``SIGNOFF PASS``.
+
+Records: ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
