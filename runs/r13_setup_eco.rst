@@ -112,7 +112,10 @@ through the final stage are equal to r11e's byte for byte.
 Detailed routing took r11's passes again, its GDS equals r14's but for the dates in its records, and
 its views equal the committed ones. Sign-off ended ``SIGNOFF PASS shumen_ule: 30 passed``, with
 frozen, antenna, levels and faults not applicable, rebuilt and record passing against the
-committed models and figures.
+committed models and figures. The own checks at the end of ``make signoff`` passed on its layout
+and failed on each bad input, with the same tables as r14: the Gray buses within 33.7 ps of skew and
+315.1 ps of delay, the lane-skew runs and the workload passing on the final netlist, all 8 chains
+shifting their full length, and no control output unknown after reset.
 
 .. list-table::
    :header-rows: 1
