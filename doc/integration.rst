@@ -10,9 +10,10 @@ the block in the chip. The ports and registers are specified in the Shumen-ULE
 interface document, and the floorplan and clocking in the Shumen-ULE design
 plan.
 
-Every figure here names the run it comes from. The committed views and every
-table are those of run r07, the release run (see the README for its sign-off
-verdict).
+Every figure here names the run it comes from. The committed views and the pin
+and insertion tables were written from run r11e, and runs r14 and r15, the
+layout of release 1.1, built the same views byte for byte. The other tables
+are r15's (see the README for its sign-off verdict).
 
 Hand-off views
 ==============
@@ -107,7 +108,7 @@ The kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform)
 hold one RC corner. Sign-off extracts once and times the slow, typical and
 fast corners on that one extraction, so ``make views`` copies the flow's SPEF
 under each corner name. The three SPEF files are equal, and they equal
-sign-off's own extraction of r07 apart from the date in the header.
+sign-off's own extraction of r15 apart from the date in the header.
 
 Checks and committed views
 --------------------------
@@ -115,14 +116,14 @@ Checks and committed views
 ``make views`` reads its outputs back in a fresh OpenROAD session and fails
 if a session fails or any view is missing or empty. The check compares the
 LEF, the netlist and the timing models with the database and traces the scan
-chains. It reported the following for r07.
+chains. It reported the following for r15.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - r07
+     - r15
    * - Outline
      - 196.56 x 196.56 um bounding square, the L as two rectangles
    * - Signal pins
@@ -133,14 +134,14 @@ chains. It reported the following for r07.
      - ``VDD`` with 36 straps on M8 and 36 on M9, ``VSS`` with 36 on M8 and
        37 on M9, exactly the database's
    * - Netlist
-     - 54,097 instances (54,078 cells and 19 SRAMs), no filler, tap or decap
+     - 54,100 instances (54,081 cells and 19 SRAMs), no filler, tap or decap
    * - Scan chains
      - 8 chains traced from ``scan_in`` to ``scan_out`` (see Scan)
    * - Timing models
      - 561 pins, 2 power pins and 865 timing groups each
 
 ``make views-bad`` shows the same check failing on damaged copies of the
-views. ``make views-commit VIEWS_RUN=r07`` checks the sums of a complete
+views. ``make views-commit VIEWS_RUN=r11e`` checks the sums of a complete
 build, copies the LEF and the three models into ``views/``, and writes the pin
 and insertion tables of this guide from them. Each committed view starts with
 a header that names ``make views`` and ``flow/views.tcl``, and holds no date,
@@ -160,7 +161,7 @@ the bounding square, the L has the corners (S, 0), (D, 0), (D, D), (0, D),
    :widths: 50 50
 
    * - Figure
-     - r07
+     - r15
    * - S
      - 98.28 um
    * - D
@@ -819,9 +820,9 @@ read, and your own constraints must keep its ports within the budgets above.
        at 1, the scan port budgets, and one core period on every functional
        port
 
-Both modes met setup and hold at every corner in sign-off on r07, with
-``core_clk`` setup at +25.2 ps (SS), ``shift`` setup at +483.7 ps (SS), and
-hold at FF of +6.4 ps in ``func`` and +2.5 ps in ``shift``.
+Both modes met setup and hold at every corner in sign-off on r15, with
+``core_clk`` setup at +31.3 ps (SS), ``shift`` setup at +480.9 ps (SS), and
+hold at FF of +6.3 ps in both ``func`` and ``shift``.
 
 Scan
 ====
@@ -831,7 +832,7 @@ flip-flop on one of eight chains, stitched after placement. A DLLx1 lockup
 latch, transparent while its clock is low, stands wherever a chain passes
 from one clock tree to the next. SDFH shifts through its inverting QN output,
 so take each chain's inversions from the netlist. The chains below were traced
-in the r07 database by the check of ``make views``.
+in the r15 database by the check of ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -839,8 +840,8 @@ in the r07 database by the check of ``make views``.
 
    * - Chain
      - Ports
-     - Flip-flops, r07
-     - Lockup latches, r07
+     - Flip-flops, r15
+     - Lockup latches, r15
    * - 0 to 5
      - ``scan_in[0:5]``, ``scan_out[0:5]``
      - 1,527 each
@@ -874,7 +875,7 @@ these points from the routed database for sign-off's IR drop analysis.
    :widths: 50 25 25
 
    * - Figure
-     - r07
+     - r15
      - Source
    * - ``VDD`` bumps and feed points
      - 19 bumps, 52 points
@@ -934,7 +935,7 @@ The block expects these things of the PHY's digital section in the notch.
 What was not tried
 ==================
 
-The views of r07 were built and checked by ``make views`` and compared by
+The views of r15 were built and checked by ``make views`` and compared by
 sign-off's ``rebuilt`` check. They have not yet been read into a chip
 floorplan or a chip timing run. Sign-off's drc check ran the deck on 80 of the
 GDS's 400 windows, and the rest of the GDS has not been through it.
