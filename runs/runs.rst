@@ -210,6 +210,6 @@ Run r07 is the release run (``r07_release.rst``, ``excerpts/r07_flow.txt``, ``ex
 
 Runs r09 and r10 (``r09_repeat.rst``, ``excerpts/r09_signoff.txt``, ``excerpts/r09_own_checks.txt``, ``excerpts/r10_repeat.txt``) tried a hold margin of 20 ps, which passed every sign-off check but ``rebuilt`` at the cost of 7,000 more delay cells, and found why two builds of one commit part in detailed routing: stitching destroyed cells in an order that followed their addresses, so the cells made after it stood in the database in another order each run. Runs r11 and r12 (``excerpts/r11_r12_repeat.txt``, ``excerpts/r11_signoff.txt``, ``excerpts/r11_own_checks.txt``) built the fixed flow twice: equal databases through global route, and r11 passed every sign-off check but ``rebuilt``, against r09's models.
 
-Run r11e (``r13_setup_eco.rst``) took r11's routed database through a new setup ECO, which swaps the cells of the paths under 40 ps at SS to SLVT and takes back each swap that leaves a hold path under 15 ps at FF: setup at SS rose from +22.5 to +31.3 ps with hold unchanged. Run r13 (``excerpts/r13_repeat.txt``, ``excerpts/r13_own_checks.txt``), a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing and was the first clean build to end ``SIGNOFF PASS``. Run r14 brought r13's checkout to the setup ECO flow, and run r15 built that flow from a clean checkout (``excerpts/r14_signoff.txt``, ``excerpts/r15_signoff.txt``): both rebuilt r11e's databases and views byte for byte and ended ``SIGNOFF PASS``.
+Run r11e (``r13_setup_eco.rst``) took r11's routed database through a new setup ECO, which swaps the cells of the paths under 40 ps at SS to SLVT and takes back each swap that leaves a hold path under 15 ps at FF: setup at SS rose from +22.5 to +31.3 ps with hold unchanged. Run r13 (``excerpts/r13_repeat.txt``, ``excerpts/r13_own_checks.txt``), a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing and was the first clean build to end ``SIGNOFF PASS``. Run r14 brought r13's checkout to the setup ECO flow, and run r15 built that flow from a clean checkout (``excerpts/r14_signoff.txt``, ``excerpts/r15_signoff.txt``): both rebuilt r11e's databases and views byte for byte and ended ``SIGNOFF PASS``. The r15 layout is release 1.1: ``signoff run --release`` on it passed 30 checks (``excerpts/r15_release.txt``).
 
 Records: ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
