@@ -254,16 +254,20 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sum
 	$(ORFS_ROUTE) do-finish do-gds
 	$(call stage_report,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,final)
 
-# Layout picture of the routed database, or of the placed one before routing
-LAYOUT_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_WORK)/placed.odb)
+# Layout picture of the routed database, or of the placed one before routing. LAYOUT_MARK names a
+# file of instances, one a line, to be highlighted.
+LAYOUT_ODB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_WORK)/placed.odb)
 LAYOUT_NAME = $(if $(findstring 6_final,$(LAYOUT_ODB)),routed,placed)
+LAYOUT_PNG ?= runs/$(FLOW_DESIGN)_$(LAYOUT_NAME).png
+LAYOUT_MARK ?=
 ASAP7_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
              asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeram_256x64.lef)
 
 layout-picture:
-	@mkdir -p runs
-	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_DEF=$(FLOW_WORK)/picture.def $(FLOW_OPENROAD) flow/picture_def.tcl > $(FLOW_WORK)/picture.log 2>&1
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/picture.def runs/$(FLOW_DESIGN)_$(LAYOUT_NAME).png \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp 800 $(ASAP7_LEFS)
+	@mkdir -p $(FLOW_WORK) $(dir $(LAYOUT_PNG))
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_DEF=$(FLOW_WORK)/picture.def $(FLOW_OPENROAD) flow/picture_def.tcl \
+	  > $(FLOW_WORK)/picture.log 2>&1 || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/picture.def $(LAYOUT_PNG) 800 $(ASAP7_LEFS) \
+	  $(if $(LAYOUT_MARK),--mark $(LAYOUT_MARK))
 
 -include flow/views.mk
