@@ -19,7 +19,9 @@ help:
 	@echo "make bench-misses  the bench runs that fail on the frozen RTL, each listed in signoff/pending"
 	@echo "make model     Murphi models of the link protocol and the replay pipeline"
 	@echo "make check     the CI test: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
-	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts"
+	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts,"
+	@echo "               for release 1.1 and then for the ECO of release 1.2"
+	@echo "make eco       the ECO of release 1.2 on release 1.1's routed database (eco/eco.mk)"
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 # lint
@@ -56,18 +58,25 @@ model:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
-# Sign-off of the routed block, then the project's own checks on it and on their bad inputs.
-# SIGNOFF OPEN, with every miss in signoff/pending, lets the own checks run; FAIL stops here.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
+# Sign-off of the routed block, then the project's own checks on it and on their bad inputs, then
+# the same for the ECO of release 1.2 on that block (eco/eco.mk). SIGNOFF OPEN, with every miss in
+# signoff/pending, lets the own checks run; FAIL stops here. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OUT   = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
+# The ECO's database and views are built beside release 1.1's sign-off, whose database they start
+# from, and the ECO's sign-off follows once both are done.
 signoff: gds views
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log
-	$(MAKE) -k --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff
-	@grep -E "^SIGNOFF" $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory eco-gds eco-views > $(BUILD)/eco_build.log 2>&1 & eco_build=$$!; \
+	  signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	  status=$${PIPESTATUS[0]}; grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log || status=1; \
+	  [ $$status -ne 0 ] || $(MAKE) -k --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff || status=1; \
+	  wait $$eco_build || { tail -20 $(BUILD)/eco_build.log; echo "signoff: the ECO's build failed"; status=1; }; \
+	  grep -E "^SIGNOFF" $(BUILD)/signoff.log; exit $$status
+	$(MAKE) --no-print-directory eco-signoff
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,6 +9,8 @@ assertion, model or script that covers it. R1 to R14 come from the review of
 the architecture and S1 to S4 from a second reading of the plan. M1 to M7 are
 the counterexamples that the protocol models found later, and the models now
 contain the fixes. W1, a suspected weakness of the receive buffer, was not reproduced by its directed run.
+E1 is a fault that release 1.1 was signed off with, listed as open, and that
+the functional ECO of release 1.2 fixes.
 The runs, assertions, models and scripts are described in the design plan
 (Verification).
 
@@ -263,3 +265,16 @@ The runs, assertions, models and scripts are described in the design plan
      - Bench ``buffer_rows``: six cases at zero credit, with the compare
        held and a 4 us stall, no NAC, no drop, every segment in order. The
        same run fails on a copy of the RTL that refuses rows at 252.
+   * - E1
+     - A frame that fails its CRC (or is cut, or is out of sequence) ends in
+       the same core cycle in which a symbol error cuts the next frame.
+       ``RX_FRAMES_BAD`` rises by 1, so the tester scores one error fewer
+       than the device made.
+     - moderate
+     - Release 1.2: ``ack_control`` registers a second strobe for the
+       second bad frame of a cycle, and the counter adds both. Made as a
+       functional ECO on release 1.1's routed database (design plan, ECO of
+       release 1.2).
+     - Bench ``bad_same_cycle`` (a control pair one cycle apart and three
+       pairs in one cycle, each of which must raise the count by 2), which fails on release 1.1's RTL (``make bench-misses``)
+       and passes in release 1.2's sign-off

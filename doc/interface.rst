@@ -720,6 +720,12 @@ Counters
 
 Each counter has 32 bits and wraps. A write of any value clears it.
 
+The results of two bad frames can fall in one core cycle, when a frame that
+fails its CRC, is cut, finds no room or is out of sequence ends in the same
+cycle in which an error cuts the next one. From release 1.2, ``RX_FRAMES_BAD`` then
+rises by 2, so it counts every bad frame. Release 1.1 counts such a pair once,
+and its count can fall short of the device's errors by one for each pair.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 26 62
@@ -735,7 +741,8 @@ Each counter has 32 bits and wraps. A write of any value clears it.
      - Accepted data frames of TC1
    * - 0x0028
      - ``RX_FRAMES_BAD``
-     - Bad frames and out-of-sequence data frames, at most one per cycle
+     - Bad frames and out-of-sequence data frames, up to two a cycle from
+       release 1.2
    * - 0x002C
      - ``RX_DUPLICATES``
      - Intact duplicates
@@ -865,8 +872,9 @@ Each source gives at most one event per cycle.
   one cycle it logs the first of: a data frame that reached its CRC symbol
   but failed it or found no room (cause 0 or 5), a duplicate, the
   out-of-sequence frame that sends a NAC, any other bad frame, a good NAC.
-  The others still count in their counters (``RX_FRAMES_BAD`` at most once
-  per cycle) but are not logged, and do not count in ``EVENT_LOST``. A frame
+  The others still count in their counters (both bad frames in
+  ``RX_FRAMES_BAD`` from release 1.2, see Counters) but are not logged, and
+  do not count in ``EVENT_LOST``. A frame
   made bad by a symbol error logs ``SYMBOL_ERROR`` and every other bad frame
   logs ``CRC_ERROR``. An out-of-sequence frame that sends no NAC is counted
   but not logged.

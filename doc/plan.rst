@@ -1235,6 +1235,54 @@ limits added to it, against the specification's 3 mW. The IR figures are
 therefore pessimistic for the macros, and they are kept as the limits give
 them.
 
+ECO of release 1.2
+==================
+
+Release 1.1 counts at most one bad frame a cycle in ``RX_FRAMES_BAD``, although
+two can end in one cycle (design review, E1). Release 1.2 corrects the count
+by a functional ECO on release 1.1's routed database, so that the outline,
+pins, macros, clock trees and every cell and wire outside the changed logic
+stay as they were. The frozen RTL, its testbench, constraints and flow are
+left as they are. The change is a patch that ``make eco`` applies to a copy of
+the RTL.
+
+Three registers are added and one counter takes a new next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Register
+     - Next state in release 1.2
+   * - ``u_frame_parse.s1_error_second``
+     - Set when two steps of a cycle cut or spoil frames, or a stream break
+       comes with a spoiled step
+   * - ``u_frame_parse.error_second``
+     - ``s1_error_second``, or a control frame that fails its CRC beside a
+       spoiled step
+   * - ``u_ack_control.frame_bad_second``
+     - A frame that ends bad or out of sequence beside an error, or
+       ``error_second``
+   * - ``u_reg_port.counter[2]`` (``RX_FRAMES_BAD``)
+     - Adds ``frame_bad`` and ``frame_bad_second``, so 0, 1 or 2 a cycle
+
+No other register changes its next state. ``frame_bad``, ``error_valid``, the
+event logic and the NAC episode read the same signals as in release 1.1, and
+the new strobes feed only the counter, so only the fan-in cones of these 35
+registers (the 32 counter bits and the three new ones) differ. A stream break
+reaches frame parsing only in a cycle without symbols, so two bad frames a
+cycle is the most that can occur.
+
+The patched copy is synthesized with release 1.1's settings. The ECO then
+copies the cones of the 35 registers from that netlist into the routed
+database under new names, connects them to the same registers and ports,
+removes the gates that fed only the old counter, places the new cells with
+every other cell locked, and routes only the nets whose pins changed. Each new
+register takes its clock from the leaf net of the nearest ``core_clk``
+flip-flop. The new registers are left off the scan chains, because stitching
+them in would change three chains and the tester's patterns. The sizes of the
+change and its figures are in the run record of release 1.2.
+
 Unit interfaces
 ===============
 

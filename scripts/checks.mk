@@ -25,6 +25,8 @@ CHECKS_FAST_LIBS  ?= $(FAST_LIBS)
 CHECKS_SDC        ?= $(FUNC_SDC)
 CHECKS_SHIFT_SDC  ?= $(SHIFT_SDC)
 CHECKS_CORNERS    ?= slow fast
+CHECKS_DESIGN     ?= design.json
+CHECKS_REG_PORT   ?= rtl/reg_port.sv
 
 CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 CHECKS_PYTHON   = timeout $(CHECKS_TIMEOUT) openroad -python -no_splash -exit -threads $(CHECKS_THREADS)
@@ -169,12 +171,12 @@ scan-shift-bad:
 
 # Four-state reset check of the RTL
 x-check:
-	timeout $(CHECKS_TIMEOUT) python3 scripts/x_check.py --out $(CHECKS_OUT)/x-check
+	timeout $(CHECKS_TIMEOUT) python3 scripts/x_check.py --design $(CHECKS_DESIGN) --out $(CHECKS_OUT)/x-check
 
 x-check-bad:
-	python3 tests/cases/x_check_bad.py $(CHECKS_OUT)/x-check-bad/reg_port.sv
-	$(call expect_failure,x-check-bad,timeout $(CHECKS_TIMEOUT) python3 scripts/x_check.py --out $(CHECKS_OUT)/x-check-bad \
-	  --replace rtl/reg_port.sv=$(CHECKS_OUT)/x-check-bad/reg_port.sv,$(CHECKS_OUT)/x-check-bad/check.log,UNKNOWN reg_ack)
+	python3 tests/cases/x_check_bad.py $(CHECKS_OUT)/x-check-bad/reg_port.sv $(CHECKS_REG_PORT)
+	$(call expect_failure,x-check-bad,timeout $(CHECKS_TIMEOUT) python3 scripts/x_check.py --design $(CHECKS_DESIGN) \
+	  --out $(CHECKS_OUT)/x-check-bad --replace $(CHECKS_REG_PORT)=$(CHECKS_OUT)/x-check-bad/reg_port.sv,$(CHECKS_OUT)/x-check-bad/check.log,UNKNOWN reg_ack)
 
 # The same reset check on the latest netlist, with cell models from the slow Liberty, and on a
 # copy in which the reg_ack flip-flop only reloads its own state

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# Frozen exceptions of an ECO
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--changes", required=True, help="the ECO's folder of changed cells")
+parser.add_argument("--prefix", required=True, help="name prefix of the ECO's new cells")
+parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] except list is rewritten")
+args = parser.parse_args()
+
+changes = Path(args.changes)
+lists = {}
+for name in ("added", "removed", "fill_removed"):
+    path = changes / f"{name}.txt"
+    if not path.exists():
+        sys.exit(f"frozen-except: {path} is missing")
+    lists[name] = [line.split()[0] for line in path.read_text().splitlines() if line.strip()]
+if not lists["added"]:
+    sys.exit("frozen-except: the ECO added no cell")
+
+# Group the names: new cells by their prefix, new registers, removed gates, displaced fill
+new_cells = [name for name in lists["added"] if name.startswith(args.prefix + "_")]
+new_registers = [name for name in lists["added"] if not name.startswith(args.prefix + "_")]
+groups = [
+    ("cells that the ECO adds (copied cone gates, delay cells and fill), all named with its prefix",
+     [f"{args.prefix}_*"] if new_cells else []),
+    ("new registers of the change, each on the leaf net of a core_clk flip-flop beside it", new_registers),
+    ("gates of release 1.1 that fed only the changed registers' old data inputs, removed", lists["removed"]),
+    ("fill cells of release 1.1 that new cells now cover, removed", lists["fill_removed"]),
+]
+
+def quote(name):
+    return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+lines = ["except = [", "  # written by eco/frozen_except.py from the ECO's lists of changed cells"]
+for comment, names in groups:
+    if not names:
+        continue
+    lines.append(f"  # {comment}")
+    for index in range(0, len(names), 4):
+        lines.append("  " + ", ".join(quote(name) for name in names[index:index + 4]) + ",")
+lines.append("]")
+block = "\n".join(lines)
+
+# Replace the except list of the [frozen] table
+config = Path(args.config)
+text = config.read_text()
+frozen = text.find("[frozen]")
+if frozen < 0:
+    sys.exit(f"frozen-except: {config} has no [frozen] table")
+match = re.compile(r"^except = \[.*?^\]$|^except = \[\]$", re.M | re.S).search(text, frozen)
+if match is None:
+    sys.exit(f"frozen-except: the [frozen] table of {config} has no except list")
+config.write_text(text[:match.start()] + block + text[match.end():])
+counts = ", ".join(f"{len(names)} {comment.split(' (')[0].split(',')[0]}" for comment, names in groups)
+print(f"frozen-except: wrote {sum(len(names) for _, names in groups)} names into {config}: {counts}")

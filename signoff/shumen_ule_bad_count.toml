@@ -1,0 +1,159 @@
+include = ["signoff/shumen_ule.limits.toml", "signoff/shumen_ule.power.toml"]
+design = "$eco/design.json"
+patience = 4
+
+# the ECO's work folder, release 1.1's and the patched RTL
+[vars]
+work = "build/shumen_ule_bad_count"
+base = "build/shumen_ule"
+eco = "build/eco/bad_count"
+
+[files]
+synth = "$work/results/asap7/shumen_ule/base/1_2_yosys.v"
+odb = "$work/results/asap7/shumen_ule/base/6_final.odb"
+gds = "$work/results/asap7/shumen_ule/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clocks_func.sdc", "constraints/resets.sdc", "constraints/rmmi.sdc", "constraints/axis.sdc", "constraints/register_port.sdc", "constraints/crossings.sdc", "constraints/scan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clocks_shift.sdc", "constraints/resets.sdc", "constraints/scan.sdc", "constraints/ports_shift.sdc"]
+
+# port drive and load of the neighbouring logic
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan ports, budgeted against the test clock
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and the chains stitched after placement"
+
+# scan hand-over between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, transparent while their clock is low, placed by scan stitching wherever a chain passes from one clock tree to the next"
+
+# byte 0 of a stream beat
+[[allow]]
+what = "unread_input"
+names = ["axis_stim_tkeep[0]", "axis_exp_tkeep[0]"]
+reason = "every beat carries byte 0, so tkeep[0] is 1 by the interface's rules and the block has no use for it; the port keeps the full AXI4-Stream width"
+
+# register port request
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register port has no clock; reg_req is taken through a two-stage synchronizer into core_clk"
+
+# register port address, write flag and data
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the tester from before reg_req rises until reg_ack, and sampled only after the synchronized request"
+
+# Gray pointers and the transmit enable
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane_rx[*].u_lane_rx.write_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_reg_port.tx_enable"]
+reason = "Gray-coded pointers of the four elastic buffers and the transmit FIFO, and the transmit enable, each through a two-stage synchronizer"
+
+# elastic buffer entries
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane_rx[*].u_lane_rx.u_buffer.entry_words", "g_lane_rx[*].u_lane_rx.u_buffer.g_entry[*].stored_marker"]
+reason = "written in rx_clkN and read in core_clk only once the synchronized write pointer covers the entry"
+
+# transmit FIFO entries
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.entry"]
+reason = "written in core_clk and read in tx_clk only once the synchronized write pointer covers the four-word group"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every clock domain that it clears"
+
+# directed runs: receive buffer rows at the credit limit, transmit reset during a replayed frame,
+# lane skew at the deskew budget, one symbol beyond it and far enough beyond it for the marker
+# timeout to flush every burst, lane resets whose events meet a cut frame's in the log, a core
+# reset while a compare event waits in the log, and new bursts met in lockstep reading with a lane
+# 19, 28 and 40 symbols late, and two bad frames whose results fall in one cycle
+[[extra_bench]]
+top = "shumen_ule_tb"
+files = ["model/shumen_ref_pkg.sv", "tb/shumen_ule_tb.sv"]
+inc = ["tb", "model"]
+plusargs = ["+test=buffer_rows", "+test=replay_hold", "+test=lane_skew", "+test=lane_skew +skew=9",
+            "+test=lane_skew +skew=19", "+test=log_order", "+test=log_reset", "+test=aligned_late",
+            "+test=bad_same_cycle"]
+
+# release 1.2's views, copied into views/ from one build of make eco-views
+[[rebuilt]]
+committed = "views/shumen_ule_1.2.lef"
+built = "$work/views/shumen_ule.lef"
+
+[[rebuilt]]
+committed = "views/shumen_ule_1.2_SS.lib"
+built = "$work/views/shumen_ule_SS.lib"
+
+[[rebuilt]]
+committed = "views/shumen_ule_1.2_TT.lib"
+built = "$work/views/shumen_ule_TT.lib"
+
+[[rebuilt]]
+committed = "views/shumen_ule_1.2_FF.lib"
+built = "$work/views/shumen_ule_FF.lib"
+
+# release 1.1's layout, of which the ECO changes only the counter's logic
+[frozen]
+start = "$base/results/asap7/shumen_ule/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "functional ECO of RX_FRAMES_BAD on release 1.1's routed database"
+
+# The ECO's own bounds, set from its size as estimated on release 1.1's database before the run
+# (make eco-plan): 334 cone gates and 3 registers to add, with at most one delay cell for each of
+# the 35 changed registers, and 104 gates to remove. No cell of release 1.1 moves or changes size.
+# The cones have 511 nets at most, and the nets of the cells beside each new cell are rerouted
+# too, about two cells of four nets for each new cell.
+[[goal]]
+figure = "cells_added"
+max = 372
+
+[[goal]]
+figure = "cells_removed"
+max = 104
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3200
