@@ -1277,7 +1277,9 @@ The patched copy is synthesized with release 1.1's settings. The ECO then
 copies the cones of the 35 registers from that netlist into the routed
 database under new names, connects them to the same registers and ports,
 removes the gates that fed only the old counter, places the new cells with
-every other cell locked, and routes only the nets whose pins changed. Each new
+every other cell locked, and routes the nets whose pins changed together with
+the nets of the cells beside the new ones, whose pins can lose their access
+to a new neighbour. Each new
 register takes its clock from the leaf net of the nearest ``core_clk``
 flip-flop. The new registers are left off the scan chains, because stitching
 them in would change three chains and the tester's patterns. The sizes of the

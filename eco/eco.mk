@@ -53,7 +53,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.sum | $(FLOW_WORK)/flow.sdc
 # The ECO on release 1.1's final database: the changed registers' fan-in cones come in from the
 # patched netlist, the gates that fed only the old cones go, the new cells are placed with every
 # other cell locked, delay cells go in front of changed registers under ECO_HOLD_FLOOR (ps) of hold
-# at the fast corner, and only the changed nets are routed
+# at the fast corner, and the changed nets and those of the new cells' neighbours are routed again
 ECO_HOLD_FLOOR = 15
 
 $(ECO_START): $(FLOW_RESULTS)/6_final.gds

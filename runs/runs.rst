@@ -197,6 +197,26 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - 50,016
      - 14,064
+   * - r16
+     - frozen RTL, clean checkout of commit ce64721 on a replacement machine
+     - GDS, whole signoff run, SIGNOFF PASS
+     - +31.3, extracted
+     - 0
+     - +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016
+     - 14,064
+   * - r17
+     - release 1.2: ECO of ``eco/bad_count.patch`` on r16's final database
+     - ECO detailed routing, not finished: three stops on DRT-1231, the fourth routing still running when recorded
+     - not measured
+     - not measured
+     - 29.5 fast at the changed registers, placement parasitics
+     - not reported by the incremental global route
+     - not run
+     - 50,016, 337 added, 104 removed
+     - not measured
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -212,4 +232,9 @@ Runs r09 and r10 (``r09_repeat.rst``, ``excerpts/r09_signoff.txt``, ``excerpts/r
 
 Run r11e (``r13_setup_eco.rst``) took r11's routed database through a new setup ECO, which swaps the cells of the paths under 40 ps at SS to SLVT and takes back each swap that leaves a hold path under 15 ps at FF: setup at SS rose from +22.5 to +31.3 ps with hold unchanged. Run r13 (``excerpts/r13_repeat.txt``, ``excerpts/r13_own_checks.txt``), a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing and was the first clean build to end ``SIGNOFF PASS``. Run r14 brought r13's checkout to the setup ECO flow, and run r15 built that flow from a clean checkout (``excerpts/r14_signoff.txt``, ``excerpts/r15_signoff.txt``): both rebuilt r11e's databases and views byte for byte and ended ``SIGNOFF PASS``. The r15 layout is release 1.1: ``signoff run --release`` on it passed 30 checks (``excerpts/r15_release.txt``).
 
-Records: ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
+Run r16 built release 1.1 again from a clean checkout on a replacement machine: its databases equal
+r15's byte for byte, and sign-off passed 29 checks, with lock not applicable since no lock copy
+stood beside that checkout (``excerpts/r16_r17.txt``). Run r17 is the functional ECO of release
+1.2 on r16's final database (``r17_eco_bad_count.rst``).
+
+Records: ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

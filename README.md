@@ -2,9 +2,9 @@
 
 Shumen-ULE is a four-lane MIPI UniPro link emulator for a UFS device tester. It plays the host side of the link to the device over four HS-G4 rate B lanes each way, through the RMMI interface of an M-PHY. The block is one flat ASAP7 level, `shumen_ule`, with about 50,000 standard cells and 19 SRAM macros, `core_clk` at 1.2 GHz, four recovered receive clocks and a transmit clock at 291.52 MHz, and a scan shift mode on one 100 MHz test clock.
 
-![Routed layout of run r15: the L outline with the notch at the lower left, the receive buffers along the top of the upper-left region, the replay buffers at the lower right, under the M8 and M9 straps of the grid](runs/shumen_ule_routed.png)
+![Routed layout of release 1.1 (run r16, equal to r15): the L outline with the notch at the lower left, the receive buffers along the top of the upper-left region and the replay buffers at the lower right, drawn as outlined boxes among the cells and the signal routing](runs/shumen_ule_routed.png)
 
-The picture is the routed database of run r15 under the M8 and M9 supply straps, which cover 37% of the block on each layer.
+The picture is the routed database of release 1.1 (run r16, equal to r15). Logic cells are dark grey and tap and filler cells light grey. The 19 SRAM macros are pale blue boxes with black outlines, and the channels between them hold cells and routing. Signal routing on M2 to M7 is drawn in one colour per layer. The supply grid (the M1 and M2 rails, the M5 to M7 straps, the M8 and M9 straps and their vias) is left out.
 
 ## Targets and results
 
@@ -36,15 +36,17 @@ Every figure below comes from run r15, built from a clean checkout of commit 8f1
 
 ## Status
 
-The design at the latest commit is signed off. Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
+Release 1.2 is in progress and not signed off. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), and its RTL patch passes the bench, coverage and mutants of `signoff run signoff/shumen_ule_bad_count.toml`, with `bad_same_cycle` among the runs and the throughput figures equal to release 1.1's. Its layout is not finished: the ECO's incremental routing on release 1.1's database (run r17) stopped three times on DRT-1231, a pin of an untouched flip-flop without an access point, and was still routing when this was written, so release 1.2 has no timing, layout, frozen or deck figures, views, own checks or release run yet. The record is `runs/r17_eco_bad_count.rst`. Since `make signoff` now builds and signs off the ECO after release 1.1, it cannot end in a pass until the ECO routes. Until release 1.2 is signed off, take release 1.1, whose figures follow.
+
+Release 1.1 at the latest commit is signed off. Run r16 built it again from a clean checkout of commit ce64721 on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (29 checks, lock not applicable beside that checkout). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
 
 Two changes made this possible (`runs/r13_setup_eco.rst`). Since commit add5880 two builds of one commit give equal databases: run r13, a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing on 8 threads and was the first clean build to end `SIGNOFF PASS`. A setup ECO after the clock tree ECO then swaps the cells of every path under 40 ps at SS to their SLVT twins, which keep footprint and pins, and takes back each swap that leaves a hold path under 15 ps at FF. It kept 168 swaps and raised setup at SS from +22.5 ps to +31.3 ps, above r05's +25.1 ps, with hold unchanged at +6.3 ps at FF. The views and figures of that layout were committed from r11e, r11's database carried through the ECO, and r14 (r13's checkout brought to the new flow) and r15 built them again.
 
-This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 28 minutes from a clean checkout with an empty HOME at commit 4af9a59, whose flow and testbench are r15's.
+This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 22 minutes from a clean checkout with an empty HOME at commit 64b5e68, which adds the ECO.
 
 Open, and not a sign-off check:
 
-- `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle.
+- `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle. Release 1.2's patch fixes it.
 - Hold at FF is +6.3 ps in both modes, on an SRAM's `ce_in`. The flow's repair resized six of the eight `scan_in` delay cells back to BUFx2.
 - The worst slew, at the input of `_65024_`, is 304.0 ps at SS and 307.6 ps at FF against the limit of 320 ps. It was 286.9 ps at SS in r07 and has been 304.0 ps since r11, before the setup ECO.
 - The setup ECO leaves 18 endpoints under 40 ps with nothing left to swap. The worst, `axis_exp_tdata[42]`, passes two HB4 delay cells that hold repair put on the port's path.
@@ -65,8 +67,12 @@ You need the installed tools of an ASAP7 flow: OpenROAD with OpenROAD-flow-scrip
 | `make model` | Murphi models of the link protocol and the replay pipeline (not in CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow to each stage, each saved as a database under `build/` |
 | `make own-checks`, `make own-checks-bad` | the project's own checks, and each shown failing on its bad input |
-| `make signoff` | the whole flow from a clean checkout to GDS (the clock tree and setup ECOs included), the views, then `signoff run signoff/shumen_ule.toml` and the own checks with their bad inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow from a clean checkout to GDS (the clock tree and setup ECOs included), the views, then `signoff run signoff/shumen_ule.toml` and the own checks with their bad inputs; beside them the ECO of release 1.2 and its views, then `signoff run signoff/shumen_ule_bad_count.toml` and the own checks on the ECO's layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views in `build/shumen_ule/views`: GDS, LEF abstract, netlist, SPEF, a Liberty model per corner (SS, TT, FF) and an SDC per mode |
+| `make eco-plan` | the size of the ECO of release 1.2 on release 1.1's final database, before it is made |
+| `make eco`, `make eco-gds` | the ECO of release 1.2: the patched RTL copy (`eco/bad_count.patch`) synthesized, its changed cones brought into release 1.1's final database, placed and routed incrementally, then the final stage and GDS, under `build/shumen_ule_bad_count` |
+| `make eco-views`, `make eco-views-commit` | release 1.2's views, and their copy into `views/` under release 1.2's names |
+| `make eco-signoff` | `signoff run signoff/shumen_ule_bad_count.toml` and the own checks on the ECO's layout, with their bad inputs |
 | `make views-commit VIEWS_RUN=NAME` | copies the built LEF and Liberty into `views/` and regenerates the pin and clock tables of `doc/integration.rst` |
 | `make gray-bus-doc CHECKS_RUN=NAME` | writes `doc/gray_bus.rst` from the Gray-bus check's tables |
 
@@ -81,6 +87,7 @@ Build outputs go to `build/`, which may be a link to a cache folder. A stage is 
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for the chip team
 - `doc/gray_bus.rst`: the Gray-bus delay and skew table of run r15
-- `doc/release_notes.rst`: releases 1.1 and 1.0
-- `views/`: the committed LEF abstract and Liberty models, generated by `make views`
+- `doc/release_notes.rst`: releases 1.2, 1.1 and 1.0
+- `views/`: the committed LEF abstract and Liberty models of release 1.1, generated by `make views`, and release 1.2's (`shumen_ule_1.2*`), generated by `make eco-views`
+- `eco/`: the ECO of release 1.2, its RTL patch, its list of changed registers and its scripts
 - `runs/`: the runs table and the record of each run that decided something
