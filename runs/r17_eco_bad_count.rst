@@ -146,7 +146,9 @@ Bench, coverage and mutants on the patched copy come from ``signoff run
 signoff/shumen_ule_bad_count.toml --only lock,design,bench,coverage,mutants``, whose mutants kept the
 survivors of release 1.1 (``reg_port.sv:210``, formerly 205, ``event_log.sv:38`` and
 ``transport_compare.sv:145``). The workload's cycles (19,297) and NAC replay latency (31.72 ns) are
-release 1.1's too.
+release 1.1's too. Of the own checks, only the four-state reset check of the RTL has been run on
+the patched copy: it passed, and failed on the patched ``reg_port`` without the reset of
+``reg_ack``, as it must.
 
 Not run
 =======
@@ -154,7 +156,8 @@ Not run
 The ECO's routing had not finished when this record was written, so the following were not run on
 release 1.2's layout: the final stage and GDS, the views, ``signoff run
 signoff/shumen_ule_bad_count.toml`` beyond its function group (frozen, equiv, rtl, gatesim,
-timing, layout, decks, rebuilt, goals and record), the own checks and the release run. The
+timing, layout, decks, rebuilt, goals and record), the own checks on the layout and the release
+run. The
 ``[frozen]`` except list of the configuration was written by ``eco/frozen_except.py`` from the
 lists of the first ECO run, whose counts the later runs printed again (104 gates removed, 341 fill
 cells covered, 455 fill cells in the gaps), but the frozen check has not judged it. No
