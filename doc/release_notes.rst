@@ -26,7 +26,7 @@ Changes from release 1.1
   patched RTL into release 1.1's final database, removes the 104 gates that fed only the old
   counter, places the new cells with every other cell locked and routes the changed nets and
   those of the new cells' neighbours, so that the outline, pins, macros, clock trees and every
-  other cell keep their places. The frozen check has not judged that yet.
+  other cell keep their places. The frozen check has judged that on the placed database only.
 * The testbench and reference model are release 1.1's. The run ``bad_same_cycle`` that fails on
   release 1.1 is among the extra runs of release 1.2's configuration and passes on the patched RTL.
 
@@ -41,8 +41,12 @@ What has been judged
 * ``bad_same_cycle`` still fails on release 1.1's RTL (``make bench-misses``).
 * On release 1.1's final database the change measures 334 cone gates and 3 registers to add, and
   104 gates to remove (``make eco-plan``).
+* The ECO's placed database, before routing, passed equiv against the resynthesized patched
+  netlist, placement, and frozen (pins, pin order, outline, clock tree and placement kept, with
+  the three new registers and the 104 removed gates excepted), with 337 cells added, 104 removed
+  and none resized or moved.
 * The ECO's routing had not finished at the time of writing (``runs/r17_eco_bad_count.rst``), so
-  no timing, layout, frozen or deck figure of release 1.2 exists yet.
+  no timing, routing, power or deck figure of release 1.2 exists yet.
 
 
 Release 1.1

@@ -14,7 +14,7 @@ args = parser.parse_args()
 
 changes = Path(args.changes)
 lists = {}
-for name in ("added", "removed", "fill_removed"):
+for name in ("added", "removed"):
     path = changes / f"{name}.txt"
     if not path.exists():
         sys.exit(f"frozen-except: {path} is missing")
@@ -22,15 +22,12 @@ for name in ("added", "removed", "fill_removed"):
 if not lists["added"]:
     sys.exit("frozen-except: the ECO added no cell")
 
-# Group the names: new cells by their prefix, new registers, removed gates, displaced fill
-new_cells = [name for name in lists["added"] if name.startswith(args.prefix + "_")]
+# Group the names. The frozen check reads a new register as a change of the clock tree and a
+# removed gate as a change of the placement; new gates and fill it does not count as changes.
 new_registers = [name for name in lists["added"] if not name.startswith(args.prefix + "_")]
 groups = [
-    ("cells that the ECO adds (copied cone gates, delay cells and fill), all named with its prefix",
-     [f"{args.prefix}_*"] if new_cells else []),
     ("new registers of the change, each on the leaf net of a core_clk flip-flop beside it", new_registers),
     ("gates of release 1.1 that fed only the changed registers' old data inputs, removed", lists["removed"]),
-    ("fill cells of release 1.1 that new cells now cover, removed", lists["fill_removed"]),
 ]
 
 def quote(name):

@@ -480,6 +480,13 @@ print(f"eco: {gap_cells} fill cells in the gaps")
 tcl("check_placement")
 tcl("global_connect")
 
+# Save the placed database, and stop there if asked
+if os.environ.get("ECO_PLACED_ODB"):
+    tcl(f"write_db {os.environ['ECO_PLACED_ODB']}")
+    if os.environ.get("ECO_PLACE_ONLY") == "1":
+        print("eco: placed database written, routing left out")
+        sys.exit(0)
+
 # Reroute the nets of the cells beside each new cell too. A neighbour's pin can lose its access
 # point to a new cell, and the router stops (DRT-1231) when it has to reroute such a net.
 reach = 1000

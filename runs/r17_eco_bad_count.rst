@@ -110,6 +110,28 @@ keep the global route, which costs about as much as a full detailed routing (70 
 threads). The nets_rerouted goal would then be set again from that method's estimate, before the
 run.
 
+The placed database
+-------------------
+
+The script can write its database once placement and fill are done, before routing
+(``ECO_PLACED_ODB``, with ``ECO_PLACE_ONLY=1`` to stop there). That database was judged by
+``signoff run signoff/shumen_ule_bad_count.toml --only equiv,frozen,placement,goals``, with the
+resynthesized patched netlist as ``files.synth``::
+
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  equiv        6 of 6 items passed, 66 s
+    FAIL  frozen       5 of 6 items passed, 70 s
+            fail listed: 342 frozen.except names that match no change: eco_bad_count_*, FILLER_431_2091, ...
+            note: clock_tree: frozen.except allows 3 changes
+            note: placement: frozen.except allows 104 changes
+
+So the netlist that the ECO builds equals the patched RTL's, register by register. The frozen
+check counts the three new registers as changes of the clock tree and the 104 removed gates as
+changes of the placement, and neither the new gates nor the fill, so ``eco/frozen_except.py`` now
+lists only those 107 names. Frozen then passed 6 of 6, and its figures met the goals set from the
+plan: 337 cells added, 104 removed, none resized or moved. Its nets_rerouted of that unrouted
+database (104) says nothing of the routed one.
+
 Figures
 =======
 
@@ -126,9 +148,12 @@ Figures
    * - Throughput, rx and tx (Mbyte/s)
      - 4,665.7 and 4,664.4
      - 4,665.7 and 4,664.4
-   * - Cells added and removed (plan)
+   * - Cells added, removed, resized, moved (frozen, placed database)
      - none
-     - 337 and 104
+     - 337, 104, 0, 0
+   * - Equivalence with the resynthesized patched netlist (placed database)
+     - pass (r16, with its own netlist)
+     - pass
    * - Setup SS, func and shift (ps)
      - +31.3 and +480.9
      - not measured
@@ -154,11 +179,8 @@ Not run
 =======
 
 The ECO's routing had not finished when this record was written, so the following were not run on
-release 1.2's layout: the final stage and GDS, the views, ``signoff run
-signoff/shumen_ule_bad_count.toml`` beyond its function group (frozen, equiv, rtl, gatesim,
-timing, layout, decks, rebuilt, goals and record), the own checks on the layout and the release
-run. The
-``[frozen]`` except list of the configuration was written by ``eco/frozen_except.py`` from the
-lists of the first ECO run, whose counts the later runs printed again (104 gates removed, 341 fill
-cells covered, 455 fill cells in the gaps), but the frozen check has not judged it. No
-clean-checkout ``make signoff`` of both releases has been run.
+release 1.2's routed layout: the final stage and GDS, the views, ``signoff run
+signoff/shumen_ule_bad_count.toml`` beyond its function group and the checks above (rtl, gatesim,
+timing, routing, power, drop, decks, rebuilt and record, and frozen and equiv again), the own
+checks on the layout and the release run. No clean-checkout ``make signoff`` of both releases has
+been run.

@@ -132,8 +132,6 @@ start = "$base/results/asap7/shumen_ule/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   # written by eco/frozen_except.py from the ECO's lists of changed cells
-  # cells that the ECO adds (copied cone gates, delay cells and fill), all named with its prefix
-  "eco_bad_count_*",
   # new registers of the change, each on the leaf net of a core_clk flip-flop beside it
   "u_link_rx.u_ack_control.frame_bad_second$_SDFF_PN0_", "u_link_rx.u_frame_parse.error_second$_SDFF_PN0_", "u_link_rx.u_frame_parse.s1_error_second$_SDFF_PN0_",
   # gates of release 1.1 that fed only the changed registers' old data inputs, removed
@@ -163,93 +161,6 @@ except = [
   "_79693_", "_79690_", "_79696_", "_79695_",
   "_79689_", "place4409", "_79597_", "_79699_",
   "_79698_", "_79697_", "place4627", "_79595_",
-  # fill cells of release 1.1 that new cells now cover, removed
-  "FILLER_431_2091", "FILLER_432_2092", "FILLER_434_2121", "FILLER_435_2083",
-  "FILLER_436_2107", "FILLER_436_2111", "FILLER_436_2124", "FILLER_436_2134",
-  "FILLER_438_2103", "FILLER_438_2109", "FILLER_438_2111", "FILLER_438_2119",
-  "FILLER_439_2119", "FILLER_440_1983", "FILLER_440_2113", "FILLER_443_2019",
-  "FILLER_443_2033", "FILLER_444_2085", "FILLER_444_2099", "FILLER_444_2125",
-  "FILLER_445_2017", "FILLER_445_2042", "FILLER_445_2073", "FILLER_445_2095",
-  "FILLER_445_2117", "FILLER_446_2011", "FILLER_446_2021", "FILLER_446_2031",
-  "FILLER_447_2076", "FILLER_447_2101", "FILLER_447_2103", "FILLER_447_2138",
-  "FILLER_448_2061", "FILLER_448_2075", "FILLER_448_2081", "FILLER_448_2096",
-  "FILLER_448_2122", "FILLER_448_2134", "FILLER_448_2590", "FILLER_449_2024",
-  "FILLER_449_2050", "FILLER_449_2056", "FILLER_449_2067", "FILLER_449_2071",
-  "FILLER_449_2084", "FILLER_449_2093", "FILLER_449_2115", "FILLER_449_2137",
-  "FILLER_450_2043", "FILLER_450_2085", "FILLER_450_2095", "FILLER_450_2104",
-  "FILLER_450_2106", "FILLER_450_2113", "FILLER_450_2135", "FILLER_450_2148",
-  "FILLER_451_2042", "FILLER_451_2093", "FILLER_451_2103", "FILLER_451_2105",
-  "FILLER_451_2120", "FILLER_451_2134", "FILLER_452_2064", "FILLER_452_2074",
-  "FILLER_452_2085", "FILLER_452_2112", "FILLER_452_2114", "FILLER_452_2121",
-  "FILLER_452_2131", "FILLER_452_2133", "FILLER_453_2056", "FILLER_453_2084",
-  "FILLER_453_2094", "FILLER_453_2096", "FILLER_453_2125", "FILLER_453_2147",
-  "FILLER_454_2067", "FILLER_454_2088", "FILLER_454_2121", "FILLER_454_2123",
-  "FILLER_454_2129", "FILLER_455_2125", "FILLER_455_2147", "FILLER_456_2118",
-  "FILLER_456_2132", "FILLER_457_2115", "FILLER_457_2125", "FILLER_458_2117",
-  "FILLER_458_2127", "FILLER_459_2115", "FILLER_462_2169", "FILLER_462_2191",
-  "FILLER_464_2416", "FILLER_471_2210", "FILLER_472_2651", "FILLER_474_2159",
-  "FILLER_474_2169", "FILLER_476_2628", "FILLER_477_2342", "FILLER_477_2622",
-  "FILLER_477_2640", "FILLER_481_2387", "FILLER_483_2271", "FILLER_483_2293",
-  "FILLER_483_2487", "FILLER_483_2660", "FILLER_485_2666", "FILLER_486_2489",
-  "FILLER_487_2459", "FILLER_487_2480", "FILLER_487_2490", "FILLER_487_2564",
-  "FILLER_487_2586", "FILLER_494_2128", "FILLER_497_2122", "FILLER_497_2621",
-  "FILLER_498_2529", "FILLER_502_2131", "FILLER_504_2109", "FILLER_505_2027",
-  "FILLER_505_2037", "FILLER_505_2039", "FILLER_505_2042", "FILLER_506_2100",
-  "FILLER_506_2122", "FILLER_506_2136", "FILLER_506_2138", "FILLER_507_2025",
-  "FILLER_507_2039", "FILLER_507_2098", "FILLER_507_2104", "FILLER_507_2132",
-  "FILLER_507_2142", "FILLER_507_2144", "FILLER_508_2094", "FILLER_508_2104",
-  "FILLER_508_2106", "FILLER_508_2131", "FILLER_508_2141", "FILLER_508_2153",
-  "FILLER_508_2167", "FILLER_509_2071", "FILLER_509_2110", "FILLER_509_2116",
-  "FILLER_510_2050", "FILLER_510_2060", "FILLER_510_2075", "FILLER_510_2097",
-  "FILLER_510_2130", "FILLER_511_2048", "FILLER_511_2113", "FILLER_512_1850",
-  "FILLER_513_2667", "FILLER_513_2855", "FILLER_514_2756", "FILLER_514_2778",
-  "FILLER_514_2782", "FILLER_515_2042", "FILLER_518_2795", "FILLER_518_2817",
-  "FILLER_518_2860", "FILLER_521_2786", "FILLER_522_2873", "FILLER_524_2843",
-  "FILLER_524_2857", "FILLER_529_2564", "FILLER_529_2786", "FILLER_529_2800",
-  "FILLER_531_2881", "FILLER_531_2895", "FILLER_532_2889", "FILLER_534_2869",
-  "FILLER_534_2891", "FILLER_535_2847", "FILLER_535_2885", "FILLER_535_2889",
-  "FILLER_539_2787", "FILLER_539_2801", "FILLER_539_2870", "FILLER_539_2892",
-  "FILLER_540_2884", "FILLER_540_2898", "FILLER_541_2042", "FILLER_541_2048",
-  "FILLER_541_2879", "FILLER_542_2858", "FILLER_543_2868", "FILLER_543_2870",
-  "FILLER_543_2902", "FILLER_544_2865", "FILLER_544_2869", "FILLER_544_2882",
-  "FILLER_544_2904", "FILLER_545_2897", "FILLER_546_2819", "FILLER_546_2886",
-  "FILLER_547_2855", "FILLER_547_2869", "FILLER_547_2877", "FILLER_547_2891",
-  "FILLER_547_2898", "FILLER_547_2902", "FILLER_547_2909", "FILLER_548_2872",
-  "FILLER_548_2886", "FILLER_548_2890", "FILLER_549_2875", "FILLER_549_2881",
-  "FILLER_549_2898", "FILLER_550_2835", "FILLER_550_2867", "FILLER_550_2889",
-  "FILLER_550_2911", "FILLER_551_2886", "FILLER_551_2888", "FILLER_551_2894",
-  "FILLER_553_2881", "FILLER_553_2895", "FILLER_553_2899", "FILLER_554_2867",
-  "FILLER_554_2889", "FILLER_554_2905", "FILLER_555_2871", "FILLER_555_2873",
-  "FILLER_555_2881", "FILLER_555_2895", "FILLER_555_2903", "FILLER_555_2917",
-  "FILLER_556_2888", "FILLER_556_2898", "FILLER_556_2907", "FILLER_557_2894",
-  "FILLER_557_2896", "FILLER_558_2866", "FILLER_558_2876", "FILLER_558_2889",
-  "FILLER_558_2895", "FILLER_558_2903", "FILLER_558_2917", "FILLER_559_2852",
-  "FILLER_559_2874", "FILLER_559_2884", "FILLER_559_2894", "FILLER_559_2908",
-  "FILLER_560_2884", "FILLER_560_2895", "FILLER_561_2883", "FILLER_561_2885",
-  "FILLER_561_2892", "FILLER_562_2901", "FILLER_562_2923", "FILLER_563_2874",
-  "FILLER_563_2886", "FILLER_563_2896", "FILLER_565_2857", "FILLER_565_2879",
-  "FILLER_566_2854", "FILLER_566_2876", "FILLER_566_2898", "FILLER_567_2884",
-  "FILLER_568_2884", "FILLER_568_2903", "FILLER_569_2874", "FILLER_570_2870",
-  "FILLER_570_2884", "FILLER_570_2903", "FILLER_571_2855", "FILLER_571_2877",
-  "FILLER_571_2954", "FILLER_572_2867", "FILLER_572_2889", "FILLER_572_2928",
-  "FILLER_573_2869", "FILLER_573_2873", "FILLER_573_2880", "FILLER_573_2902",
-  "FILLER_574_2877", "FILLER_574_2891", "FILLER_575_2873", "FILLER_575_2875",
-  "FILLER_576_2870", "FILLER_576_2889", "FILLER_577_2877", "FILLER_578_2864",
-  "FILLER_587_2960", "FILLER_587_2982", "FILLER_592_2983", "FILLER_592_2997",
-  "FILLER_592_3007", "FILLER_593_2961", "FILLER_593_2983", "FILLER_596_3017",
-  "FILLER_600_3024", "FILLER_603_3009", "FILLER_604_3020", "FILLER_604_3024",
-  "FILLER_606_3024", "FILLER_606_3030", "FILLER_608_2999", "FILLER_608_3021",
-  "FILLER_614_3017", "FILLER_614_3027", "FILLER_617_2989", "FILLER_617_3033",
-  "FILLER_617_3043", "FILLER_619_2995", "FILLER_619_3017", "FILLER_619_3039",
-  "FILLER_619_3045", "FILLER_620_3035", "FILLER_620_3045", "FILLER_620_3063",
-  "FILLER_620_3067", "FILLER_622_3017", "FILLER_622_3021", "FILLER_622_3070",
-  "FILLER_629_3008", "FILLER_632_2993", "FILLER_632_3076", "FILLER_635_2998",
-  "FILLER_635_3053", "FILLER_635_3067", "FILLER_636_2993", "FILLER_636_3015",
-  "FILLER_636_3037", "FILLER_640_3023", "FILLER_640_3037", "FILLER_640_3070",
-  "FILLER_641_3049", "FILLER_642_3097", "FILLER_643_3110", "FILLER_643_3120",
-  "FILLER_646_2958", "FILLER_646_2968", "FILLER_657_3215", "FILLER_663_3108",
-  "FILLER_663_3114", "FILLER_691_3167", "FILLER_711_3197", "FILLER_711_3219",
-  "FILLER_711_3233",
 ]
 reason = "functional ECO of RX_FRAMES_BAD on release 1.1's routed database"
 
