@@ -44,7 +44,8 @@ What has been judged
 * The ECO's placed database, before routing, passed equiv against the resynthesized patched
   netlist, placement, and frozen (pins, pin order, outline, clock tree and placement kept, with
   the three new registers and the 104 removed gates excepted), with 337 cells added, 104 removed
-  and none resized or moved.
+  and none resized or moved. On the same database rtl, gatesim, structure and crossings passed, and
+  ``bad_same_cycle`` passed on its netlist.
 * The ECO's routing had not finished at the time of writing (``runs/r17_eco_bad_count.rst``), so
   no timing, routing, power or deck figure of release 1.2 exists yet.
 

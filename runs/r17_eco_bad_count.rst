@@ -132,6 +132,15 @@ lists only those 107 names. Frozen then passed 6 of 6, and its figures met the g
 plan: 337 cells added, 104 removed, none resized or moved. Its nets_rerouted of that unrouted
 database (104) says nothing of the routed one.
 
+A second run, ``--only rtl,gatesim,structure,crossings`` on the same database, passed all four:
+rtl 6 of 6 against the patched RTL, gatesim 24 of 24, structure 7 of 7 and crossings 8 of 8.
+Gatesim does not run the extra runs, so ``bad_same_cycle`` was run by hand with the netlist
+simulator that gatesim had built (``+verilator+seed+1 +verilator+rand+reset+2``)::
+
+    [3314.451 ns] out-of-sequence frame and symbol error in one cycle: RX_FRAMES_BAD rose by 2
+    [4363.575 ns] two cut frames in one cycle: RX_FRAMES_BAD rose by 2
+    BENCH PASS
+
 Figures
 =======
 
@@ -151,9 +160,12 @@ Figures
    * - Cells added, removed, resized, moved (frozen, placed database)
      - none
      - 337, 104, 0, 0
-   * - Equivalence with the resynthesized patched netlist (placed database)
-     - pass (r16, with its own netlist)
+   * - equiv, rtl, gatesim, structure, crossings (placed database)
+     - pass (r16)
      - pass
+   * - ``bad_same_cycle`` on the netlist
+     - fails (RTL)
+     - passes (placed database)
    * - Setup SS, func and shift (ps)
      - +31.3 and +480.9
      - not measured
@@ -180,7 +192,7 @@ Not run
 
 The ECO's routing had not finished when this record was written, so the following were not run on
 release 1.2's routed layout: the final stage and GDS, the views, ``signoff run
-signoff/shumen_ule_bad_count.toml`` beyond its function group and the checks above (rtl, gatesim,
-timing, routing, power, drop, decks, rebuilt and record, and frozen and equiv again), the own
+signoff/shumen_ule_bad_count.toml`` beyond its function group and the checks above (timing,
+routing, power, drop, decks, rebuilt and record, and the netlist checks again), the own
 checks on the layout and the release run. No clean-checkout ``make signoff`` of both releases has
 been run.

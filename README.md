@@ -36,7 +36,7 @@ Every figure below comes from run r15, built from a clean checkout of commit 8f1
 
 ## Status
 
-Release 1.2 is in progress and not signed off. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), and its RTL patch passes the bench, coverage and mutants of `signoff run signoff/shumen_ule_bad_count.toml`, with `bad_same_cycle` among the runs and the throughput figures equal to release 1.1's. Its layout is not finished: the ECO's incremental routing on release 1.1's database (run r17) stopped three times on DRT-1231, a pin of an untouched flip-flop without an access point, and was still routing when this was written, so release 1.2 has no timing, routing or deck figures, views, own checks on its layout or release run yet. Its placed database, before routing, passed equiv against the resynthesized patched netlist and frozen with 337 cells added, 104 removed and none moved or resized. The record is `runs/r17_eco_bad_count.rst`. Since `make signoff` now builds and signs off the ECO after release 1.1, it cannot end in a pass until the ECO routes. Until release 1.2 is signed off, take release 1.1, whose figures follow.
+Release 1.2 is in progress and not signed off. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), and its RTL patch passes the bench, coverage and mutants of `signoff run signoff/shumen_ule_bad_count.toml`, with `bad_same_cycle` among the runs and the throughput figures equal to release 1.1's. Its layout is not finished: the ECO's incremental routing on release 1.1's database (run r17) stopped three times on DRT-1231, a pin of an untouched flip-flop without an access point, and was still routing when this was written, so release 1.2 has no timing, routing or deck figures, views, own checks on its layout or release run yet. Its placed database, before routing, passed equiv against the resynthesized patched netlist, rtl, gatesim, structure, crossings and frozen, with 337 cells added, 104 removed and none moved or resized, and `bad_same_cycle` passed on its netlist. The record is `runs/r17_eco_bad_count.rst`. Since `make signoff` now builds and signs off the ECO after release 1.1, it cannot end in a pass until the ECO routes. Until release 1.2 is signed off, take release 1.1, whose figures follow.
 
 Release 1.1 at the latest commit is signed off. Run r16 built it again from a clean checkout of commit ce64721 on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (29 checks, lock not applicable beside that checkout). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
 
