@@ -54,6 +54,8 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.sum | $(FLOW_WORK)/flow.sdc
 # patched netlist, the gates that fed only the old cones go, the new cells are placed with every
 # other cell locked, delay cells go in front of changed registers under ECO_HOLD_FLOOR (ps) of hold
 # at the fast corner, and the changed nets and those of the new cells' neighbours are routed again
+# with the fill taken out, as in the flow; every signal net is, if the router stops on a pin
+# without an access point. The fill goes back after routing.
 ECO_HOLD_FLOOR = 15
 
 $(ECO_START): $(FLOW_RESULTS)/6_final.gds

@@ -245,6 +245,11 @@ if plan_only:
     print(f"eco: plan: {len(cone) + len(new_registers)} cells to add ({len(new_registers)} registers), "
           f"{len(removed)} gates to remove, "
           f"{len(touched_nets) + len(leaves) + len(cone) + 2 * len(new_registers)} nets to route at most")
+    signal_nets = [net for net in block.getNets()
+                   if net.getSigType() not in ("POWER", "GROUND", "CLOCK") and not net.isSpecial()]
+    clock_nets = [net for net in block.getNets() if net.getSigType() == "CLOCK"]
+    print(f"eco: plan: {len(signal_nets) + len(cone) + 2 * len(new_registers)} signal nets at most if every "
+          f"signal net is routed again, {len(clock_nets)} clock nets keep their wires")
     sys.exit(0)
 
 # Add the new registers, each clocked later from the nearest register of its clock
@@ -429,63 +434,74 @@ if hold_cells:
                 touched_nets.add(iterm.getNet().getName())
 print(f"eco: {len(hold_cells)} delay cells for hold")
 
-# Put back the fill that no new cell covers, then fill the gaps
-covered = []
-for inst in added:
-    box = inst.getBBox()
-    covered.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-restored = 0
+# Put back the fill that no new cell covers, then fill the gaps. This comes after detailed
+# routing, as in the flow, so that the router meets the cells and their neighbours as it met
+# them when release 1.1 was routed.
 lost_fill = []
-for name, master, x, y, orient in fill:
-    width = master_of(master).getWidth()
-    height = master_of(master).getHeight()
-    if any(x < box[2] and x + width > box[0] and y < box[3] and y + height > box[1] for box in covered):
-        lost_fill.append((name, master))
-        continue
-    inst = odb.dbInst_create(block, master_of(master), name)
-    inst.setOrient(orient)
-    inst.setLocation(x, y)
-    inst.setPlacementStatus("PLACED")
-    restored += 1
-print(f"eco: {restored} fill cells put back, {len(lost_fill)} under new cells")
 
-# Fill the gaps that removed and moved cells leave, widest fill cell first, each in the row's
-# orientation. The stock filler placement would fill every row again under new names.
-fill_masters = sorted((master_of(name) for name in {master for _, master, *_ in fill if master.endswith("_L")}),
-                      key=lambda master: -master.getWidth())
-if not fill_masters:
-    fail("no fill cells of the primary threshold voltage in the start database")
-gap_cells = 0
-for row, low, high in free_intervals():
-    y = row.getBBox().yMin()
-    pieces = [(low, high)]
-    for old_low, old_high in start_gaps.get((y, row.getBBox().xMin()), []):
-        pieces = [piece for a, b in pieces for piece in ((a, min(b, old_low)), (max(a, old_high), b)) if piece[1] > piece[0]]
-    for position, end_position in pieces:
-        width = end_position - position
-        if width % row.getSite().getWidth():
-            fail(f"a gap of {width} nm in row {row.getName()} is not whole sites")
-        while width > 0:
-            master = next((m for m in fill_masters if m.getWidth() <= width), None)
-            if master is None:
-                fail(f"no fill cell fits {width} nm in row {row.getName()}")
-            gap_cells += 1
-            inst = odb.dbInst_create(block, master, f"{prefix}_fill_{gap_cells}")
-            inst.setOrient(row.getOrient())
-            inst.setLocation(position, y)
-            inst.setPlacementStatus("PLACED")
-            position += master.getWidth()
-            width -= master.getWidth()
-print(f"eco: {gap_cells} fill cells in the gaps")
+
+def put_back_fill():
+    covered = []
+    for inst in added:
+        box = inst.getBBox()
+        covered.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    restored = 0
+    for name, master, x, y, orient in fill:
+        width = master_of(master).getWidth()
+        height = master_of(master).getHeight()
+        if any(x < box[2] and x + width > box[0] and y < box[3] and y + height > box[1] for box in covered):
+            lost_fill.append((name, master))
+            continue
+        inst = odb.dbInst_create(block, master_of(master), name)
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        restored += 1
+    print(f"eco: {restored} fill cells put back, {len(lost_fill)} under new cells")
+
+    # Fill the gaps that removed and moved cells leave, widest fill cell first, each in the row's
+    # orientation. The stock filler placement would fill every row again under new names.
+    fill_masters = sorted((master_of(name) for name in {master for _, master, *_ in fill if master.endswith("_L")}),
+                          key=lambda master: -master.getWidth())
+    if not fill_masters:
+        fail("no fill cells of the primary threshold voltage in the start database")
+    gap_cells = 0
+    for row, low, high in free_intervals():
+        y = row.getBBox().yMin()
+        pieces = [(low, high)]
+        for old_low, old_high in start_gaps.get((y, row.getBBox().xMin()), []):
+            pieces = [piece for a, b in pieces for piece in ((a, min(b, old_low)), (max(a, old_high), b)) if piece[1] > piece[0]]
+        for position, end_position in pieces:
+            width = end_position - position
+            if width % row.getSite().getWidth():
+                fail(f"a gap of {width} nm in row {row.getName()} is not whole sites")
+            while width > 0:
+                master = next((m for m in fill_masters if m.getWidth() <= width), None)
+                if master is None:
+                    fail(f"no fill cell fits {width} nm in row {row.getName()}")
+                gap_cells += 1
+                inst = odb.dbInst_create(block, master, f"{prefix}_fill_{gap_cells}")
+                inst.setOrient(row.getOrient())
+                inst.setLocation(position, y)
+                inst.setPlacementStatus("PLACED")
+                position += master.getWidth()
+                width -= master.getWidth()
+    print(f"eco: {gap_cells} fill cells in the gaps")
+    tcl("check_placement")
+    tcl("global_connect")
+
+
 tcl("check_placement")
 tcl("global_connect")
 
-# Save the placed database, and stop there if asked
+# Save the placed database, with its fill, and stop there if asked
 if os.environ.get("ECO_PLACED_ODB"):
+    if os.environ.get("ECO_PLACE_ONLY") != "1":
+        fail("ECO_PLACED_ODB is written only with ECO_PLACE_ONLY=1, since routing comes before the fill")
+    put_back_fill()
     tcl(f"write_db {os.environ['ECO_PLACED_ODB']}")
-    if os.environ.get("ECO_PLACE_ONLY") == "1":
-        print("eco: placed database written, routing left out")
-        sys.exit(0)
+    print("eco: placed database written, routing left out")
+    sys.exit(0)
 
 # Reroute the nets of the cells beside each new cell too. A neighbour's pin can lose its access
 # point to a new cell, and the router stops (DRT-1231) when it has to reroute such a net.
@@ -519,30 +535,33 @@ for name in sorted(touched_nets):
     rerouted += 1
 print(f"eco: {rerouted} nets to route")
 tcl("global_route -end_incremental")
-for attempt in range(3):
+# If the router stops on a pin without an access point (DRT-1231), on a net that the change did
+# not touch, every signal net's wires go and the router routes them all again on the kept global
+# route. Clock nets keep their wires.
+for attempt in range(2):
     print("eco: detailed_route -verbose 1", flush=True)
     if design.evalTclString("catch {detailed_route -verbose 1} ::eco_message") == "0":
         break
     message = design.evalTclString("set ::eco_message")
-    blocked = re.search(r"DRT-1231\] Pin (\S+)/(\w+) does not have access point", message)
-    if blocked is None:
-        log = open(os.environ["ECO_LOG"]).read() if os.environ.get("ECO_LOG") else ""
-        found = re.findall(r"DRT-1231\] Pin (\S+)/(\w+) does not have access point", log)
-        blocked = found[-1] if found else None
-    else:
-        blocked = blocked.groups()
-    if blocked is None or attempt == 2:
+    log = open(os.environ["ECO_LOG"]).read() if os.environ.get("ECO_LOG") else ""
+    if attempt == 1 or "DRT-1231" not in message + log:
         fail(f"detailed_route: {message}")
-    net = block.findInst(blocked[0]).findITerm(blocked[1]).getNet()
-    print(f"eco: {blocked[0]}/{blocked[1]} has no access point, so {net.getName()} is rerouted too", flush=True)
-    if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-    touched_nets.add(net.getName())
+    print(f"eco: the router stopped on a pin without access point: {message.strip()}", flush=True)
+    rerouted = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.isSpecial():
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        touched_nets.add(net.getName())
+        rerouted += 1
+    print(f"eco: every signal net's wires destroyed, {rerouted} nets to route", flush=True)
 violations = design.evalTclString("detailed_route_num_drvs")
 print(f"eco: {violations} violations after detailed routing")
 if violations != "0":
     fail(f"detailed routing left {violations} violations")
 tcl("check_antennas")
+put_back_fill()
 
 # Write the database and the lists of what changed
 tcl(f"write_db {out_odb}")
