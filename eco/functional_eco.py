@@ -560,7 +560,27 @@ violations = design.evalTclString("detailed_route_num_drvs")
 print(f"eco: {violations} violations after detailed routing")
 if violations != "0":
     fail(f"detailed routing left {violations} violations")
-tcl("check_antennas")
+# Rerouted long nets can break the antenna rules again: repair them with diodes and route again
+for round_index in range(4):
+    antennas = int(design.evalTclString("check_antennas"))
+    print(f"eco: {antennas} nets break the antenna rules", flush=True)
+    if antennas == 0:
+        break
+    if round_index == 3:
+        fail(f"{antennas} nets still break the antenna rules after three repairs")
+    names = {inst.getName() for inst in block.getInsts()}
+    tcl("repair_antennas")
+    diodes = [inst for inst in block.getInsts() if inst.getName() not in names]
+    added.extend(diodes)
+    for inst in diodes:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                touched_nets.add(iterm.getNet().getName())
+    print(f"eco: {len(diodes)} diodes added", flush=True)
+    tcl("detailed_route -verbose 1")
+    violations = design.evalTclString("detailed_route_num_drvs")
+    if violations != "0":
+        fail(f"detailed routing after the antenna repair left {violations} violations")
 put_back_fill()
 
 # Write the database and the lists of what changed
