@@ -1277,9 +1277,14 @@ The patched copy is synthesized with release 1.1's settings. The ECO then
 copies the cones of the 35 registers from that netlist into the routed
 database under new names, connects them to the same registers and ports,
 removes the gates that fed only the old counter, places the new cells with
-every other cell locked, and routes the nets whose pins changed together with
-the nets of the cells beside the new ones, whose pins can lose their access
-to a new neighbour. Each new
+every other cell locked, and routes the signal nets again on the kept global
+route, with the fill out as it was when release 1.1 was routed. Routing only
+the nets whose pins changed and those of the new cells' neighbours stopped on
+a pin without an access point of a net that the change did not touch, so every
+signal net is routed again; the clock nets keep their wires, but for the leaf
+nets that gain a register. The fill then goes back, each fill cell under its
+own name where no new cell covers it, and nets that break the antenna rules
+get diodes and are routed again. Each new
 register takes its clock from the leaf net of the nearest ``core_clk``
 flip-flop. The new registers are left off the scan chains, because stitching
 them in would change three chains and the tester's patterns. The sizes of the

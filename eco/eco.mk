@@ -53,20 +53,23 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.sum | $(FLOW_WORK)/flow.sdc
 # The ECO on release 1.1's final database: the changed registers' fan-in cones come in from the
 # patched netlist, the gates that fed only the old cones go, the new cells are placed with every
 # other cell locked, delay cells go in front of changed registers under ECO_HOLD_FLOOR (ps) of hold
-# at the fast corner, and the changed nets and those of the new cells' neighbours are routed again
-# with the fill taken out, as in the flow; every signal net is, if the router stops on a pin
-# without an access point. The fill goes back after routing.
+# at the fast corner, and with the fill taken out, as in the flow, the router routes every signal
+# net again on the kept global route (ECO_REROUTE = all); clock nets keep their wires but the leaf
+# nets that gain a register. ECO_REROUTE = near routes only the changed nets and those of the new
+# cells' neighbours, which stopped on a pin without an access point on this database. The fill
+# goes back after routing.
 ECO_HOLD_FLOOR = 15
+ECO_REROUTE    = all
 
 $(ECO_START): $(FLOW_RESULTS)/6_final.gds
 	@test -s $@
 
 $(ECO_STAMPS)/eco.sum: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) FORCE
-	$(call content_stamp,$(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_PREFIX) $(ECO_HOLD_FLOOR))
+	$(call content_stamp,$(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_PREFIX) $(ECO_HOLD_FLOOR) $(ECO_REROUTE))
 
 ECO_ENV = ECO_START_ODB=$(ECO_START) ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_REGISTERS=$(ECO_REGISTERS) \
           ECO_PREFIX=$(ECO_PREFIX) ECO_LISTS=$(ECO_WORK)/changes ECO_THREADS=$(ROUTE_THREADS) \
-          ECO_HOLD_LIBS="$(FAST_LIBS)" ECO_SDC="$(FUNC_SDC)" ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)
+          ECO_HOLD_LIBS="$(FAST_LIBS)" ECO_SDC="$(FUNC_SDC)" ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REROUTE=$(ECO_REROUTE)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	@mkdir -p $(ECO_LOGS)

@@ -503,59 +503,73 @@ if os.environ.get("ECO_PLACED_ODB"):
     print("eco: placed database written, routing left out")
     sys.exit(0)
 
-# Reroute the nets of the cells beside each new cell too. A neighbour's pin can lose its access
-# point to a new cell, and the router stops (DRT-1231) when it has to reroute such a net.
-reach = 1000
-new_boxes = [inst.getBBox() for inst in added]
-neighbours = set()
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if inst.getName() in placed or master.getType() != "CORE":
-        continue
-    box = inst.getBBox()
-    for new_box in new_boxes:
-        if (box.xMin() < new_box.xMax() + reach and box.xMax() > new_box.xMin() - reach
-                and box.yMin() <= new_box.yMax() and box.yMax() >= new_box.yMin()):
-            neighbours.add(inst.getName())
-            for iterm in inst.getITerms():
-                if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
-                    touched_nets.add(iterm.getNet().getName())
-            break
-print(f"eco: {len(neighbours)} cells beside new cells, whose nets are rerouted too")
+# Which nets are routed again (ECO_REROUTE). "all": every signal net's wires go, and the router
+# routes them all on the kept global route; clock nets keep their wires. On release 1.1's database
+# the narrower way, "near", stopped four times out of four on a pin without an access point
+# (DRT-1231) of a net that the change did not touch, about 50 minutes into routing. "near" routes
+# the nets whose pins changed and those of the cells beside each new cell, and falls back to "all"
+# when the router stops so.
+reroute = os.environ.get("ECO_REROUTE", "all")
+if reroute not in ("all", "near"):
+    fail(f"ECO_REROUTE is {reroute}, not all or near")
 
-# Reroute every net whose pins changed
-rerouted = 0
-for name in sorted(touched_nets):
-    net = block.findNet(name)
-    if net is None:
-        continue
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire_destroy(wire)
-    rerouted += 1
-print(f"eco: {rerouted} nets to route")
-tcl("global_route -end_incremental")
-# If the router stops on a pin without an access point (DRT-1231), on a net that the change did
-# not touch, every signal net's wires go and the router routes them all again on the kept global
-# route. Clock nets keep their wires.
-for attempt in range(2):
-    print("eco: detailed_route -verbose 1", flush=True)
-    if design.evalTclString("catch {detailed_route -verbose 1} ::eco_message") == "0":
-        break
-    message = design.evalTclString("set ::eco_message")
-    log = open(os.environ["ECO_LOG"]).read() if os.environ.get("ECO_LOG") else ""
-    if attempt == 1 or "DRT-1231" not in message + log:
-        fail(f"detailed_route: {message}")
-    print(f"eco: the router stopped on a pin without access point: {message.strip()}", flush=True)
-    rerouted = 0
+
+def destroy_signal_wires():
+    count = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.isSpecial():
             continue
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         touched_nets.add(net.getName())
+        count += 1
+    print(f"eco: every signal net's wires destroyed, {count} nets to route, clock nets kept", flush=True)
+
+
+if reroute == "near":
+    reach = 1000
+    new_boxes = [inst.getBBox() for inst in added]
+    neighbours = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if inst.getName() in placed or master.getType() != "CORE":
+            continue
+        box = inst.getBBox()
+        for new_box in new_boxes:
+            if (box.xMin() < new_box.xMax() + reach and box.xMax() > new_box.xMin() - reach
+                    and box.yMin() <= new_box.yMax() and box.yMax() >= new_box.yMin()):
+                neighbours.add(inst.getName())
+                for iterm in inst.getITerms():
+                    if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                        touched_nets.add(iterm.getNet().getName())
+                break
+    print(f"eco: {len(neighbours)} cells beside new cells, whose nets are rerouted too")
+    rerouted = 0
+    for name in sorted(touched_nets):
+        net = block.findNet(name)
+        if net is None:
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
         rerouted += 1
-    print(f"eco: every signal net's wires destroyed, {rerouted} nets to route", flush=True)
+    print(f"eco: {rerouted} nets to route")
+else:
+    for name in sorted(touched_nets):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    destroy_signal_wires()
+tcl("global_route -end_incremental")
+for attempt in range(2):
+    print("eco: detailed_route -verbose 1", flush=True)
+    if design.evalTclString("catch {detailed_route -verbose 1} ::eco_message") == "0":
+        break
+    message = design.evalTclString("set ::eco_message")
+    log = open(os.environ["ECO_LOG"]).read() if os.environ.get("ECO_LOG") else ""
+    if attempt == 1 or reroute == "all" or "DRT-1231" not in message + log:
+        fail(f"detailed_route: {message}")
+    print(f"eco: the router stopped on a pin without access point: {message.strip()}", flush=True)
+    destroy_signal_wires()
 violations = design.evalTclString("detailed_route_num_drvs")
 print(f"eco: {violations} violations after detailed routing")
 if violations != "0":

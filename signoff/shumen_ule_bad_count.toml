@@ -167,12 +167,11 @@ reason = "functional ECO of RX_FRAMES_BAD on release 1.1's routed database"
 # The ECO's own bounds, set from its size as estimated on release 1.1's database before the run
 # (make eco-plan): 334 cone gates and 3 registers to add, with at most one delay cell for each of
 # the 35 changed registers, and 104 gates to remove. No cell of release 1.1 moves or changes size.
-# The cones have 511 nets at most, and the nets of the cells beside each new cell are rerouted
-# too, about two cells of four nets for each new cell: 3,200 nets at most. Where the router stops
-# on a pin without an access point (DRT-1231) on a net that the change did not touch, as it did
-# three times on the routed database with its fill in, the stage routes every signal net again on
-# the kept global route: 51,716 signal nets at most (make eco-plan), the bound set here. Clock nets
-# keep their wires either way.
+# The cones have 511 nets at most. Routing only those and the nets of the new cells' neighbours
+# (about 2,300) stopped four times out of four on a pin without an access point (DRT-1231) of a
+# net that the change did not touch, so the stage routes every signal net again on the kept global
+# route, and clock nets keep their wires: 51,716 signal nets at most (make eco-plan), the bound
+# set here.
 [[goal]]
 figure = "cells_added"
 max = 372
