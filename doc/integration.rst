@@ -15,6 +15,41 @@ and insertion tables were written from run r11e, and runs r14 and r15, the
 layout of release 1.1, built the same views byte for byte. The other tables
 are r15's (see the README for its sign-off verdict).
 
+Release 1.2
+===========
+
+Release 1.2 changes one thing for the chip: ``RX_FRAMES_BAD`` counts every bad
+frame, two in one core cycle included (interface document, Counters). It is a
+functional ECO on release 1.1's layout, and it is not signed off as a release
+(see the release notes): take release 1.1's views for the chip until it is.
+Its views, built by ``make eco-views`` from run r19's ECO database, are
+committed under their own names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - ``views/shumen_ule_1.2.lef``
+     - Equal byte for byte: outline, pins, obstructions and supply straps are
+       release 1.1's
+   * - ``views/shumen_ule_1.2_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - The same 561 pins, 2 power pins and 865 timing groups; pin
+       capacitances and arcs move by a few percent, since the ECO routed
+       every signal net again; area 15,761.9 um2 against 15,740.6 um2
+   * - Netlist
+     - 54,333 instances (54,314 cells and 19 SRAMs) against 54,100; the three
+       new registers are on no scan chain, and the eight chains are release
+       1.1's
+   * - Power
+     - 142.21 mW on the workload at TT against 142.18 mW
+
+The tables below are release 1.1's. For release 1.2, core_clk's latest
+insertion at SS is 304.7 ps against 300.5 ps, and its skew 61.7 ps against
+58.9 ps (own check ``clock-tree`` on r19's ECO layout), so the interface
+budgets, which count from the mean clock arrival, start 2.4 ps later at SS.
+
 Hand-off views
 ==============
 

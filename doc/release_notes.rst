@@ -10,11 +10,19 @@ database: ``RX_FRAMES_BAD`` counts every bad frame, also when the results of two
 in one core cycle. Release 1.1 counted such a pair once (design review, E1). The interface
 document states the new count and from which release it holds.
 
-Release 1.2 is not signed off yet, and it has no tag. Its layout is being made by run r17, the ECO
-on the final database of run r16, which is release 1.1 rebuilt from a clean checkout with databases equal to
-r15's (``runs/r17_eco_bad_count.rst``). What has been judged so far is listed below, and the sign-off
-of its configuration (``signoff/shumen_ule_bad_count.toml``), its views, the own checks on its
-layout and its release run are still to be run. Until then take release 1.1.
+Release 1.2 is built, and ``signoff`` passes it, but it is not signed off as a release and has
+no tag. Its setup slack at SS in functional mode is +28.4 ps, 2.9 ps below release 1.1's +31.3 ps,
+and an ECO on a frozen layout may lose at most 2 ps of the margins of the release it changes. The
+worst path is the same in both releases (``axis_exp_tdata[42]`` to
+``u_transport_compare.u_skid.skid_data[42]``). The port budgets count from the mean clock arrival
+of ``core_clk``'s registers, which rose by 2.4 ps when every signal wire beside the kept clock
+wires was routed again. No timing repair was made. Until a release 1.2 keeps that margin, take
+release 1.1.
+
+Its layout comes from run r19, a clean checkout of commit 72bac8c that ``make signoff THREADS=8``
+took through release 1.1 (databases equal to r15's) and then the ECO; the checkout was brought to
+commit b9e129b before the ECO began and to commit 448b904, which adds release 1.2's views and
+record rows, before the ECO's sign-off (``runs/r17_eco_bad_count.rst``, ``runs/excerpts/r19.txt``).
 
 Changes from release 1.1
 ------------------------
@@ -24,31 +32,46 @@ Changes from release 1.1
   the event log still records the first result of a cycle only. The patch is ``eco/bad_count.patch``.
 * The ECO (``make eco``) copies the fan-in cones of the 35 changed registers from the resynthesized
   patched RTL into release 1.1's final database, removes the 104 gates that fed only the old
-  counter, places the new cells with every other cell locked and routes the changed nets and
-  those of the new cells' neighbours, so that the outline, pins, macros, clock trees and every
-  other cell keep their places. The frozen check has judged that on the placed database only.
+  counter and places the new cells with every other cell locked, so that the outline, pins,
+  macros, clock trees and every other cell keep their places. With the fill out, it then routes
+  every signal net again on release 1.1's kept global route; the clock nets keep their wires, but
+  for the three leaf nets that gain a register. Routing only the changed nets and their
+  neighbours' stopped on a pin without an access point four times out of four. The fill goes
+  back afterwards under its own names.
 * The testbench and reference model are release 1.1's. The run ``bad_same_cycle`` that fails on
   release 1.1 is among the extra runs of release 1.2's configuration and passes on the patched RTL.
 
 What has been judged
 --------------------
 
-* The patched RTL passed ``signoff run signoff/shumen_ule_bad_count.toml --only
-  lock,design,bench,coverage,mutants``: bench 20 of 20, ``bad_same_cycle`` among the extra runs,
-  coverage 99.9% of lines and 99.5% of branches, mutants 96.7% and 90% in control logic with
-  release 1.1's three survivors. Throughput (4,665.7 and 4,664.4 Mbyte/s), workload cycles and NAC
-  replay latency equal release 1.1's.
+* ``signoff run signoff/shumen_ule_bad_count.toml`` on r19's ECO layout, as the last step of its
+  ``make signoff``: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``. Frozen judged the final database against release 1.1's: pins,
+  pin order, outline, clock tree and placement kept, with the three new registers and the 104
+  removed gates excepted; its figures met the goals set from the plan before the run: 337 cells added (at most 372), 104 removed (at most 104), none resized or moved, 35,925 nets rerouted (at most 51,716). Equiv compared it with the resynthesized patched netlist,
+  rtl with the patched RTL, and gatesim ran on its netlist.
+* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on the same layout: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``, with nothing open.
+* The own checks on the ECO's layout passed, and each failed on its bad input: Gray-bus skew and delay, clock insertion and skew at SS and FF, SLVT share, utilization over the L, scan shift through all eight chains, four-state reset on the patched RTL and on the netlist, and the lane-skew and workload runs on the netlist.
+* Setup at SS: +28.4 ps in functional mode (release 1.1: +31.3 ps), +485.6 ps in shift mode
+  (+480.9 ps). Hold at FF: +6.5 ps in both modes (+6.3 ps). Power 142.21 mW (142.18 mW), static IR drop 2.70% on VSS and 2.00% on VDD (equal to release 1.1's).
+* Release 1.2's LEF (``views/shumen_ule_1.2.lef``) equals release 1.1's. Its Liberty models
+  (``views/shumen_ule_1.2_SS.lib``, ``_TT``, ``_FF``) differ from release 1.1's in pin
+  capacitances and arcs, since every signal net was routed again, and give an area of
+  15,761.9 um2 against 15,740.6 um2.
+* The patched RTL passed bench (20 of 20, ``bad_same_cycle`` among the extra runs), coverage
+  (99.9% and 99.5%) and mutants (96.7% and 90%, release 1.1's survivors). Throughput (4,665.7 and
+  4,664.4 Mbyte/s), workload cycles and NAC replay latency equal release 1.1's.
 * ``bad_same_cycle`` still fails on release 1.1's RTL (``make bench-misses``).
-* On release 1.1's final database the change measures 334 cone gates and 3 registers to add, and
-  104 gates to remove (``make eco-plan``).
-* The ECO's placed database, before routing, passed equiv against the resynthesized patched
-  netlist, placement, and frozen (pins, pin order, outline, clock tree and placement kept, with
-  the three new registers and the 104 removed gates excepted), with 337 cells added, 104 removed
-  and none resized or moved. On the same database rtl, gatesim, structure and crossings passed, and
-  ``bad_same_cycle`` passed on its netlist.
-* The ECO's routing had not finished at the time of writing (``runs/r17_eco_bad_count.rst``), so
-  no timing, routing, power or deck figure of release 1.2 exists yet.
 
+Open in release 1.2
+-------------------
+
+* Setup at SS in functional mode lost 2.9 ps, beyond the ECO's 2 ps; see above.
+* The three new registers are off the scan chains. Stitching them in would change three chains
+  and the tester's patterns.
+* The ECO routed every signal net again (51,713 nets), since routing only the changed nets and
+  their neighbours' stopped on a pin without an access point four times out of four. Its
+  nets_rerouted goal (51,716) was set from that method's bound, before the run.
+* Release 1.1's open items stand.
 
 Release 1.1
 ===========

@@ -1,6 +1,6 @@
-======================================================
-r16 and r17: release 1.1 rebuilt, and the ECO of 1.2
-======================================================
+=====================================================================
+r16 to r19: release 1.1 rebuilt, and the ECO of release 1.2
+=====================================================================
 
 Release 1.1 counts at most one bad frame a cycle in ``RX_FRAMES_BAD`` (design review, E1). Release
 1.2 corrects the count by a functional ECO on release 1.1's routed database, and these runs built
@@ -102,13 +102,34 @@ was in its first pass when this record was written::
     [ERROR DRT-1231] Pin u_reg_port.counter\[0\]\[249\]$_SDFF_PN0_/SE does not have access point
     eco: u_reg_port.counter\[0\]\[249\]$_SDFF_PN0_/SE has no access point, so net5843 is rerouted too
 
-Every DRT-1231 so far named a pin of a net that the router had ripped up after keeping its old
-wires, and none of a net whose wires were destroyed before routing. That points to pin access
-being planned with the old wires of the net itself in place, so that a net which the router takes
-up later can find its pin covered. The next step is to destroy every signal wire of the block and
-keep the global route, which costs about as much as a full detailed routing (70 minutes on 8
-threads). The nets_rerouted goal would then be set again from that method's estimate, before the
-run.
+Every DRT-1231 named a pin of a net that the router had ripped up after keeping its old wires,
+and none of a net whose wires were destroyed before routing. The fourth routing did not finish:
+it was stopped in its first pass, with every other run on the machine.
+
+r18: routing trials
+-------------------
+
+Run r18 tried two changes on r16's database, in the working build, with 8 threads on 7 cores.
+
+Release 1.1 was routed before its fill went in, and the ECO had routed with all 80,048 fill cells
+in place (27 GB). The stage now takes the fill out for routing and puts it back afterwards, as
+the flow does (commit af3d596). With only the changed nets and the neighbours' nets routed, the
+first pass left 4,348 violations, the same count as the runs with the fill in, so the fill had
+not changed the router's course; the process still took 25 GB. This run was stopped in its second
+pass, because release 1.1's detailed routing of run r19 beside it needed the memory, and because
+every earlier run that had come this way had stopped on DRT-1231 in its third pass.
+
+The method is now to destroy every signal net's wires and keep the global route (commit b9e129b,
+``ECO_REROUTE = all``). The clock nets keep their wires, but for the three leaf nets that gain a
+register. A trial of it reached detailed routing, with 51,713 nets to route and no violation at
+10% of the first pass, and was stopped there for the same reason. Before the run, ``make eco-plan``
+put the bound on the nets that this method routes::
+
+    eco: plan: 51716 signal nets at most if every signal net is routed again, 2362 clock nets keep their wires
+
+and the nets_rerouted goal of ``signoff/shumen_ule_bad_count.toml`` was set to it. The stage also
+checks the antenna rules after routing, and would repair a break with diodes and route again, up
+to three rounds (commit 72bac8c).
 
 The placed database
 -------------------
@@ -141,58 +162,180 @@ simulator that gatesim had built (``+verilator+seed+1 +verilator+rand+reset+2``)
     [4363.575 ns] two cut frames in one cycle: RX_FRAMES_BAD rose by 2
     BENCH PASS
 
+r19: both releases from a clean checkout
+========================================
+
+Run r19 is a clean checkout of commit 72bac8c built by ``make signoff THREADS=8``, on 8 of the
+15 cores while the trials ran beside it. While release 1.1's detailed routing ran, the checkout was
+brought to commit b9e129b, which changes only the ECO's files (the routing method above); release
+1.1's stages read none of them, and the ECO's stage had not begun. Release 1.1's databases equal
+r16's, and r15's, byte for byte (``excerpts/r19.txt``), and its sign-off ended ``SIGNOFF PASS
+shumen_ule: 30 passed``, lock judged; the own checks passed and failed on each bad input.
+
+The ECO then ran on r19's ``6_final.odb`` (``excerpts/r19.txt``)::
+
+    eco: 35 changed registers
+    eco: 104 gates removed
+    eco: 337 cells added
+    eco: 0 delay cells for hold
+    eco: every signal net's wires destroyed, 51713 nets to route, clock nets kept
+    [INFO DRT-0199]   Number of violations = 17988.
+    [INFO DRT-0199]   Number of violations = 2333.
+    [INFO DRT-0199]   Number of violations = 1661.
+    [INFO DRT-0199]   Number of violations = 39.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 violations after detailed routing
+    eco: 0 nets break the antenna rules
+    eco: 79707 fill cells put back, 341 under new cells
+    eco: 455 fill cells in the gaps
+
+Detailed routing took 1 h 41 min on 8 threads (peak 25.6 GB); for its first 40 minutes it shared 8
+cores with release 1.1's sign-off and own checks. The release 1.1 routing of the same run took 1 h
+10 min. The final stage, GDS and views followed (``make eco-gds eco-views``), and release 1.2's
+LEF equals release 1.1's::
+
+    eco-views-commit: release 1.2's LEF equals release 1.1's
+
+Release 1.2's Liberty differs from release 1.1's in about 2,470 lines a corner: its area rises
+from 15,740.6 to 15,761.9 um2, and pin capacitances and arcs move by a few percent, since every
+signal net was routed again.
+
+Before the ECO's sign-off, its rows of ``runs/signoff.csv`` were recorded on the same layout, in
+two runs with ``--record`` (bench and size; then placement, routing, power and the timing
+checks), and committed with the views (commits d2cae89 and 448b904). The checkout of r19 was
+brought to commit 448b904 before ``make signoff`` went on to ``make eco-signoff``; the added
+commits change only views, records and documents.
+
+``make signoff`` then ran ``make eco-signoff``: sign-off of ``signoff/shumen_ule_bad_count.toml``
+beside the own checks on the ECO's layout, with their bad inputs. Sign-off passed every check,
+frozen, equiv against the resynthesized patched netlist, rtl against the patched RTL, gatesim on
+the ECO's netlist and record against its own rows included::
+
+    PASS  frozen       6 of 6 items passed, 152 s
+            note: clock_tree: frozen.except allows 3 changes
+            note: placement: frozen.except allows 104 changes
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults
+
+and the goals set before the run held::
+
+    cells_added 337 (at most 372)
+    cells_removed 104 (at most 104)
+    cells_resized 0 (at most 0)
+    cells_moved 0 (at most 0)
+    nets_rerouted 35925 (at most 51716)
+
+Of the 51,713 signal nets routed again, 35,925 differ from release 1.1's wiring. Every own check
+passed on the ECO's layout and failed on its bad input, and ``make signoff`` ended with status 0.
+``signoff run signoff/shumen_ule_bad_count.toml --release`` on the same layout ended ``SIGNOFF
+PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
+
+The picture is r19's ECO database drawn as the README's picture is, with the 337 added cells
+marked in magenta (``make eco-layout-picture``). They lie in two dense clusters in the upper
+region, with a sparse chain of cells between them.
+
+.. image:: shumen_ule_bad_count.png
+   :width: 400
+
+
 Figures
 =======
+
+Release 1.1 from r16's sign-off, release 1.2 from r19's (``scripts/report_figures.py`` on the two
+``report.json``, ``excerpts/r19.txt``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.1 (r16)
-     - Release 1.2 (r17)
+     - Release 1.1 (r16, r19)
+     - Release 1.2 (r19)
    * - Bench, coverage, mutants (RTL)
      - pass; 99.9% and 99.5%; 96.7% and 90%
      - pass with ``bad_same_cycle``; 99.9% and 99.5%; 96.7% and 90%
    * - Throughput, rx and tx (Mbyte/s)
      - 4,665.7 and 4,664.4
      - 4,665.7 and 4,664.4
-   * - Cells added, removed, resized, moved (frozen, placed database)
+   * - Cells added, removed, resized, moved; nets rerouted (frozen)
      - none
-     - 337, 104, 0, 0
-   * - equiv, rtl, gatesim, structure, crossings (placed database)
-     - pass (r16)
-     - pass
-   * - ``bad_same_cycle`` on the netlist
-     - fails (RTL)
-     - passes (placed database)
+     - 337, 104, 0, 0; 35,925
+   * - Placed cells, cell area
+     - 54,081, 8,862.3 um2
+     - 54,314, 8,883.5 um2
    * - Setup SS, func and shift (ps)
      - +31.3 and +480.9
-     - not measured
+     - +28.4 and +485.6
+   * - Setup TT and FF, func (ps)
+     - +134.6 and +173.9
+     - +132.0 and +173.4
    * - Hold FF, func and shift (ps)
      - +6.3 and +6.3
-     - not measured
-   * - IR drop, power
-     - 2.70%, 142.18 mW
-     - not measured
-   * - DRC, LVS
-     - pass, pass
-     - not run
+     - +6.5 and +6.5
+   * - Hold SS, func and shift (ps)
+     - +25.0 and +25.0
+     - +25.9 and +25.9
+   * - Worst slew, SS and FF (ps)
+     - 304.0 and 307.6
+     - 293.2 and 295.5
+   * - Clock insertion, core_clk latest at SS; skew (ps)
+     - 300.5; 58.9
+     - 304.7; 61.7
+   * - IR drop, VSS and VDD
+     - 2.70% (17.0 mV), 2.00%
+     - 2.70% (17.0 mV), 2.00%
+   * - Power (mW)
+     - 142.18
+     - 142.21
+   * - Wire length (um), vias
+     - 309,710, 559,960
+     - 310,720, 555,701
+   * - Router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Sign-off
+     - ``SIGNOFF PASS``, 30 passed
+     - ``SIGNOFF PASS``, 31 passed, and with ``--release``
 
-Bench, coverage and mutants on the patched copy come from ``signoff run
-signoff/shumen_ule_bad_count.toml --only lock,design,bench,coverage,mutants``, whose mutants kept the
-survivors of release 1.1 (``reg_port.sv:210``, formerly 205, ``event_log.sv:38`` and
-``transport_compare.sv:145``). The workload's cycles (19,297) and NAC replay latency (31.72 ns) are
-release 1.1's too. Of the own checks, only the four-state reset check of the RTL has been run on
-the patched copy: it passed, and failed on the patched ``reg_port`` without the reset of
-``reg_ack``, as it must.
 
-Not run
-=======
+Setup at SS
+-----------
 
-The ECO's routing had not finished when this record was written, so the following were not run on
-release 1.2's routed layout: the final stage and GDS, the views, ``signoff run
-signoff/shumen_ule_bad_count.toml`` beyond its function group and the checks above (timing,
-routing, power, drop, decks, rebuilt and record, and the netlist checks again), the own
-checks on the layout and the release run. No clean-checkout ``make signoff`` of both releases has
-been run.
+Setup at SS in functional mode falls from +31.3 ps to +28.4 ps, 2.9 ps, beyond the 2 ps that the
+ECO may lose. Hold at FF (+6.3 to +6.5 ps in both modes) and setup in shift mode do not lose. The
+worst path is the same in both releases, from ``axis_exp_tdata[42]`` through the two hold delay
+cells on that port's path to ``u_transport_compare.u_skid.skid_data[42]``, far from the change::
+
+    release 1.1 (r16)                                     release 1.2 (r19)
+    0.2716 ^ ...saved_symbol[34]$_DFFE_PP_/CLK          0.2740 ^ ...g_entry[8].stored[28]$_DFF_P_/CLK
+    0.7316 v input external delay                        0.7340 v input external delay
+    0.9787 v hold5972/Y (HB4xp67_ASAP7_75t_R)            0.9817 v hold5972/Y (HB4xp67_ASAP7_75t_R)
+    1.0059   data arrival time                           1.0091   data arrival time
+    1.0372   data required time                          1.0374   data required time
+    0.0313   slack (MET)                                 0.0284   slack (MET)
+
+The port budgets count from the mean clock arrival at ``core_clk``'s registers, and that mean
+rose by 2.4 ps at SS (271.6 to 274.0 ps, the reference pin moving to another register), so every
+``core_clk`` input's data starts 2.4 ps later. The clock nets kept their wires, but every signal
+wire beside them was routed again, and the extracted coupling of the clock nets changed with it.
+The path's own cells and wires add 0.8 ps and the capture clock 0.2 ps back. The loss comes from
+routing every signal net again, not from the changed logic, and no timing repair was made: the
+setup ECO of release 1.1 had left this path with no cell to swap to SLVT, and its two HB4 delay
+cells were put there by hold repair. A repair would be a scripted stage of its own on the ECO's
+routed database (a faster delay cell on this port's path, judged by hold at FF), followed by the
+final stage, views and sign-off again; it was not tried.
+
+Not done
+========
+
+* Setup at SS in functional mode lost 2.9 ps against release 1.1, beyond the ECO's 2 ps, so
+  release 1.2 is not signed off as a release, although ``signoff`` passes it. No timing repair
+  was tried.
+* The three new registers are off the scan chains.
+* r19 is not a checkout of one commit from start to end: it was brought forward twice, as said
+  above, and the added commits change only the ECO's files, views, records and documents. No
+  clean checkout of the final commit has been built.
+

@@ -217,6 +217,26 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - not run
      - 50,016, 337 added, 104 removed
      - not measured
+   * - r18
+     - release 1.2: routing trials on r16's database (fill out; every signal net routed again)
+     - stopped in detailed routing, to leave the memory to r19
+     - not measured
+     - not measured
+     - not measured
+     - not reported
+     - not run
+     - 50,016, 337 added, 104 removed
+     - not measured
+   * - r19
+     - clean checkout of commit 72bac8c (brought to b9e129b, then 448b904): release 1.1, then the ECO of release 1.2 on its final database
+     - GDS of both, whole signoff runs of both, SIGNOFF PASS; release run of release 1.2, SIGNOFF PASS
+     - release 1.1 +31.3; release 1.2 +28.4, extracted
+     - 0
+     - release 1.1 +25.0 slow, +6.3 fast; release 1.2 +25.9 slow, +6.5 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016; release 1.2 337 added, 104 removed
+     - 14,064 (release 1.1); release 1.2's Liberty area is 21.3 um2 above release 1.1's
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -235,6 +255,10 @@ Run r11e (``r13_setup_eco.rst``) took r11's routed database through a new setup 
 Run r16 built release 1.1 again from a clean checkout on a replacement machine: its databases equal
 r15's byte for byte, and sign-off passed 29 checks, with lock not applicable since no lock copy
 stood beside that checkout (``excerpts/r16_r17.txt``). Run r17 is the functional ECO of release
-1.2 on r16's final database (``r17_eco_bad_count.rst``).
+1.2 on r16's final database (``r17_eco_bad_count.rst``). Run r18 tried two routing changes of the
+ECO on r16's database, and run r19 built both releases from a clean checkout, the ECO routing every
+signal net again, and passed sign-off of both and the release run of release 1.2
+(``r17_eco_bad_count.rst``, ``excerpts/r19.txt``); release 1.2 loses 2.9 ps of setup at SS, beyond
+the ECO's 2 ps.
 
 Records: ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

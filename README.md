@@ -8,45 +8,50 @@ The picture is the routed database of release 1.1 (run r16, equal to r15). Logic
 
 ## Targets and results
 
-Every figure below comes from run r15, built from a clean checkout of commit 8f12742 by `make signoff THREADS=8` on the frozen RTL (commit b69f9da), and judged by `signoff` (`runs/r13_setup_eco.rst`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r15_own_checks.txt`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
+Release 1.1 is signed off; its figures come from run r15, built from a clean checkout of commit 8f12742 by `make signoff THREADS=8` on the frozen RTL (commit b69f9da), and judged by `signoff` (`runs/r13_setup_eco.rst`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r15_own_checks.txt`). Run r19 built release 1.1 again with equal databases and figures. Release 1.2, the functional ECO on release 1.1's layout, is not signed off (see Status); its figures come from run r19, a clean checkout of commit 72bac8c brought to commit 448b904 during the run (`runs/r17_eco_bad_count.rst`, `runs/excerpts/r19.txt`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
 
-| Target | Limit | Measured, r15 | Source |
-|---|---|---|---|
-| Receive throughput, `bench_rx_mbyte_s` | at least 4,660 | 4,665.7 | signoff bench, `test=workload` |
-| Transmit throughput, `bench_tx_mbyte_s` | at least 4,660 | 4,664.4 | same |
-| Size | about 50,000 cells | 50,016 cells, 14,064 um2 with macros (signoff size: 49,997) | synthesis, signoff size |
-| Outline, `die_area_um2` | 38,635 to 38,637 | 38,635.8 (S = 98.28 um, L of 28,977 um2) | signoff goals |
-| Utilization over the L | 53% at the floorplan | 52.84% at the floorplan, 55.56% routed | own check `utilization-l` |
-| Setup, `func`, routed and extracted | met | +31.3 ps SS, +134.6 ps TT, +173.9 ps FF | signoff slack |
-| Setup, `shift` | met | +480.9 ps SS | signoff slack |
-| Hold, both modes | met at SS and FF | func +25.0 ps SS, +6.3 ps FF; shift +25.0 ps SS, +6.3 ps FF | signoff slack |
-| Clock insertion delay, each functional clock | at most 350 ps | 300.5 ps worst (core_clk), SS | signoff clocks; own check `clock-tree` |
-| Clock skew, each functional clock | at most 80 ps | 58.9 ps core_clk, 38.8 ps worst rx, 6.4 ps tx, SS | same |
-| Gray bus bit-to-bit skew | at most 300 ps | 33.7 ps worst (transmit FIFO write pointer), SS | own check `gray-skew`, `doc/gray_bus.rst` |
-| Gray bus delay | at most 833 ps | 315.1 ps worst, SS | same |
-| Lane skew | 8 symbols absorbed | 8 and 9 symbols absorbed, 19 flushed by the marker timeout, on the RTL and the r15 netlist | extra bench runs, own check `lane-skew-gates`, `runs/lane_skew.rst` |
-| SLVT share of cells | at most 35% | 4.08% | own check `slvt-share` |
-| Slew, each pin | at most the Liberty limit (320 ps) | 307.6 ps worst, FF (304.0 ps at SS) | signoff electrical |
-| Coverage, lines and branches | at least 90% | 99.9% and 99.5% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 by the design's own bench, which binds at a release (96.7% and 90%) | signoff mutants |
-| Static IR drop, SS, bumps at 43.2 um | at most 3% | 2.70% (17.0 mV) on VSS, 2.00% on VDD | signoff ir |
-| Hold cells | none set | 2,090 (2,007 HB delay cells, 83 buffers), against 11,263 in r05 | `runs/r09_repeat.rst` |
-| Routing, DRC, LVS | clean | 0 router violations, no drc marker beyond the rules that stock blocks break too, GDS traced whole | signoff routing, drc, lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run`, `runs/excerpts/r15_signoff.txt` |
+| Target | Limit | Release 1.1, r15 | Release 1.2, r19 | Source |
+|---|---|---|---|---|
+| Receive throughput, `bench_rx_mbyte_s` | at least 4,660 | 4,665.7 | 4,665.7 | signoff bench, `test=workload` |
+| Transmit throughput, `bench_tx_mbyte_s` | at least 4,660 | 4,664.4 | 4,664.4 | same |
+| Size | about 50,000 cells | 50,016 cells, 14,064 um2 with macros (signoff size: 49,997) | signoff size 50,433 (the patched RTL synthesized again); 54,314 placed cells against 54,081 | synthesis, signoff size, placement |
+| Outline, `die_area_um2` | 38,635 to 38,637 | 38,635.8 (S = 98.28 um, L of 28,977 um2) | 38,635.8, LEF equal to release 1.1's | signoff goals, `make eco-views-commit` |
+| Utilization over the L | 53% at the floorplan | 52.84% at the floorplan, 55.56% routed | 52.84% at the floorplan (release 1.1's), 55.64% routed | own check `utilization-l` |
+| Setup, `func`, routed and extracted | met | +31.3 ps SS, +134.6 ps TT, +173.9 ps FF | +28.4 ps SS, +132.0 ps TT, +173.4 ps FF | signoff slack |
+| Setup, `shift` | met | +480.9 ps SS | +485.6 ps SS | signoff slack |
+| Hold, both modes | met at SS and FF | func +25.0 ps SS, +6.3 ps FF; shift +25.0 ps SS, +6.3 ps FF | func +25.9 ps SS, +6.5 ps FF; shift +25.9 ps SS, +6.5 ps FF | signoff slack |
+| Clock insertion delay, each functional clock | at most 350 ps | 300.5 ps worst (core_clk), SS | 304.7 ps worst (core_clk), SS | signoff clocks; own check `clock-tree` |
+| Clock skew, each functional clock | at most 80 ps | 58.9 ps core_clk, 38.8 ps worst rx, 6.4 ps tx, SS | 61.7 ps core_clk, 39.1 ps worst rx, 6.4 ps tx, SS | same |
+| Gray bus bit-to-bit skew | at most 300 ps | 33.7 ps worst (transmit FIFO write pointer), SS | 32.7 ps worst (same bus), SS | own check `gray-skew`, `doc/gray_bus.rst` |
+| Gray bus delay | at most 833 ps | 315.1 ps worst, SS | 314.4 ps worst, SS | same |
+| Lane skew | 8 symbols absorbed | 8 and 9 symbols absorbed, 19 flushed by the marker timeout, on the RTL and the r15 netlist | the same on the patched RTL and the r19 ECO netlist | extra bench runs, own check `lane-skew-gates`, `runs/lane_skew.rst` |
+| SLVT share of cells | at most 35% | 4.08% | 4.20% | own check `slvt-share` |
+| Slew, each pin | at most the Liberty limit (320 ps) | 307.6 ps worst, FF (304.0 ps at SS) | 295.5 ps worst, FF (293.2 ps at SS) | signoff electrical |
+| Coverage, lines and branches | at least 90% | 99.9% and 99.5% | 99.9% and 99.5% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 by the design's own bench, which binds at a release (96.7% and 90%) | 29 of 30 and 18 of 20 (96.7% and 90%), release 1.1's survivors | signoff mutants |
+| Static IR drop, SS, bumps at 43.2 um | at most 3% | 2.70% (17.0 mV) on VSS, 2.00% on VDD | 2.70% (17.0 mV) on VSS, 2.00% on VDD | signoff ir |
+| Hold cells | none set | 2,090 (2,007 HB delay cells, 83 buffers), against 11,263 in r05 | release 1.1's; the ECO added none | `runs/r09_repeat.rst`, `runs/r17_eco_bad_count.rst` |
+| Routing, DRC, LVS | clean | 0 router violations, no drc marker beyond the rules that stock blocks break too, GDS traced whole | 0 router violations, no drc marker beyond the stock rules, GDS traced whole | signoff routing, drc, lvs |
+| ECO margins against release 1.1 | setup SS and hold FF within 2 ps or better, both modes | | hold and shift setup better; func setup at SS 2.9 ps worse, on `axis_exp_tdata[42]` (not met) | signoff slack, `runs/r17_eco_bad_count.rst` |
+| ECO's frozen items and goals | pins, pin order, outline, clock tree, placement kept; goals from the plan | | kept; 337 cells added (goal at most 372), 104 removed (104), 0 resized, 0 moved, 35,925 nets rerouted (51,716) | signoff frozen, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, in `make signoff` and with `--release`; not signed off as a release (ECO margin) | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r19.txt` |
 
 ## Status
 
-Release 1.2 is in progress and not signed off. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), and its RTL patch passes the bench, coverage and mutants of `signoff run signoff/shumen_ule_bad_count.toml`, with `bad_same_cycle` among the runs and the throughput figures equal to release 1.1's. Its layout is not finished: the ECO's incremental routing on release 1.1's database (run r17) stopped three times on DRT-1231, a pin of an untouched flip-flop without an access point, and was still routing when this was written, so release 1.2 has no timing, routing or deck figures, views, own checks on its layout or release run yet. Its placed database, before routing, passed equiv against the resynthesized patched netlist, rtl, gatesim, structure, crossings and frozen, with 337 cells added, 104 removed and none moved or resized, and `bad_same_cycle` passed on its netlist. The record is `runs/r17_eco_bad_count.rst`. Since `make signoff` now builds and signs off the ECO after release 1.1, it cannot end in a pass until the ECO routes. Until release 1.2 is signed off, take release 1.1, whose figures follow.
+Release 1.2 is built and passes `signoff`, but it is not signed off as a release and has no tag. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`). Run r19, a clean checkout of commit 72bac8c built by `make signoff THREADS=8`, rebuilt release 1.1 with databases equal to r15's and then made the ECO; its checkout was brought to commit b9e129b before the ECO began and to commit 448b904 (release 1.2's views and record rows) before the ECO's sign-off, commits that change only the ECO's files, views, records and documents. Both configurations ended `SIGNOFF PASS` in that `make signoff` (release 1.1: 30 passed; release 1.2: 31 passed, frozen, equiv, rtl, gatesim and record judged), the own checks passed on the ECO's layout and failed on each bad input, and `signoff run signoff/shumen_ule_bad_count.toml --release` on the same layout ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed`. The ECO kept pins, pin order, outline, clock tree and placement, added 337 cells and removed 104 within goals set before the run, and release 1.2's LEF equals release 1.1's.
 
-Release 1.1 at the latest commit is signed off. Run r16 built it again from a clean checkout of commit ce64721 on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (29 checks, lock not applicable beside that checkout). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
+What stops release 1.2: setup at SS in functional mode is +28.4 ps against release 1.1's +31.3 ps, a loss of 2.9 ps where the ECO may lose 2 ps. The worst path is the same in both releases, `axis_exp_tdata[42]` to `u_transport_compare.u_skid.skid_data[42]`. The ECO routed every signal net again, since routing only the changed nets and their neighbours' stopped on a pin without an access point four times out of four; the clock nets kept their wires, but their extracted coupling changed with the wires beside them, and core_clk's mean register arrival, from which the port budgets count, rose by 2.4 ps at SS. Hold at FF (+6.5 ps) and shift setup improved. No timing repair was tried. The record is `runs/r17_eco_bad_count.rst`, with the layout picture of release 1.2 and its added cells marked (`runs/shumen_ule_bad_count.png`). Until a release 1.2 keeps that margin, take release 1.1.
+
+Release 1.1 at the latest commit is signed off. Runs r16 and r19 built it again from clean checkouts (commits ce64721 and 72bac8c) on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (r16: 29 checks, lock not applicable beside that checkout; r19: 30 checks, lock judged). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
 
 Two changes made this possible (`runs/r13_setup_eco.rst`). Since commit add5880 two builds of one commit give equal databases: run r13, a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing on 8 threads and was the first clean build to end `SIGNOFF PASS`. A setup ECO after the clock tree ECO then swaps the cells of every path under 40 ps at SS to their SLVT twins, which keep footprint and pins, and takes back each swap that leaves a hold path under 15 ps at FF. It kept 168 swaps and raised setup at SS from +22.5 ps to +31.3 ps, above r05's +25.1 ps, with hold unchanged at +6.3 ps at FF. The views and figures of that layout were committed from r11e, r11's database carried through the ECO, and r14 (r13's checkout brought to the new flow) and r15 built them again.
 
-This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 22 minutes from a clean checkout with an empty HOME at commit 64b5e68, which adds the ECO.
+This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 21 minutes (1,279 s) from a clean checkout with an empty HOME at commit b9e129b, which has the ECO's final routing method.
 
 Open, and not a sign-off check:
 
-- `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle. Release 1.2's patch fixes it.
+- `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle. Release 1.2's patch fixes it, and passes the run on its RTL and its netlist; release 1.2 is not signed off.
+- Release 1.2: func setup at SS 2.9 ps below release 1.1's (above); its three new registers are off the scan chains.
 - Hold at FF is +6.3 ps in both modes, on an SRAM's `ce_in`. The flow's repair resized six of the eight `scan_in` delay cells back to BUFx2.
 - The worst slew, at the input of `_65024_`, is 304.0 ps at SS and 307.6 ps at FF against the limit of 320 ps. It was 286.9 ps at SS in r07 and has been 304.0 ps since r11, before the setup ECO.
 - The setup ECO leaves 18 endpoints under 40 ps with nothing left to swap. The worst, `axis_exp_tdata[42]`, passes two HB4 delay cells that hold repair put on the port's path.
