@@ -85,13 +85,19 @@ eco-plan: $(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_ENV) ECO_OUT_ODB=/dev/null ECO_PLAN_ONLY=1 \
 	  openroad -python -no_splash -exit eco/functional_eco.py | grep -E "^eco: (plan|FAIL|[0-9]+ changed|the cones)"
 
-# Final database, parasitics, report and GDS, by the flow's own final stages
+# Final database, parasitics, report and GDS, by the flow's own final stages. The ECO's final setup
+# (eco/final_pre.tcl) runs release 1.1's and then swaps the cells of $(ECO_SWAPS) to their
+# threshold-voltage twins, which keep size, pins and wires: the setup repair of the ECO.
+ECO_SWAPS = eco/$(ECO_NAME).swaps
+
 $(ECO_STAMPS)/final.sum: $(ECO_RESULTS)/5_route.odb FORCE
-	$(call content_stamp,$(ECO_RESULTS)/5_route.odb $(FINISH_SCRIPTS) $(ROUTE_CONFIG),)
+	$(call content_stamp,$(ECO_RESULTS)/5_route.odb $(FINISH_SCRIPTS) $(ROUTE_CONFIG) eco/final_pre.tcl $(ECO_SWAPS),)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final.sum
-	$(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) DONT_USE_CELLS="$(PLACE_DONT_USE)" \
-	  FLOW_SDC_FILE=$(abspath $(FLOW_WORK)/flow.sdc) do-finish do-gds
+	ECO_FLOW_FINAL_PRE=$(abspath flow/final_pre.tcl) ECO_SWAPS=$(abspath $(ECO_SWAPS)) \
+	  $(ECO_ORFS) DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) DONT_USE_CELLS="$(PLACE_DONT_USE)" \
+	  FLOW_SDC_FILE=$(abspath $(FLOW_WORK)/flow.sdc) PRE_FINAL_REPORT_TCL=$(abspath eco/final_pre.tcl) do-finish do-gds
+	@grep -E "^eco: " $(ECO_LOGS)/6_report.log
 	$(call stage_report,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,eco_final)
 
 # Views of release 1.2, from the ECO's database, and their copies under release 1.2's names
