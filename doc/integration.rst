@@ -20,10 +20,9 @@ Release 1.2
 
 Release 1.2 changes one thing for the chip: ``RX_FRAMES_BAD`` counts every bad
 frame, two in one core cycle included (interface document, Counters). It is a
-functional ECO on release 1.1's layout, and it is not signed off as a release
-(see the release notes): take release 1.1's views for the chip until it is.
-Its views, built by ``make eco-views`` from run r19's ECO database, are
-committed under their own names:
+functional ECO on release 1.1's layout, signed off as release 1.2 (see the
+release notes). Its views, built by ``make eco-views`` from run r19's ECO
+database after its setup repair, are committed under their own names:
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +36,8 @@ committed under their own names:
    * - ``views/shumen_ule_1.2_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - The same 561 pins, 2 power pins and 865 timing groups; pin
        capacitances and arcs move by a few percent, since the ECO routed
-       every signal net again; area 15,761.9 um2 against 15,740.6 um2
+       every signal net again and made one delay cell LVT; area 15,761.9 um2
+       against 15,740.6 um2
    * - Netlist
      - 54,333 instances (54,314 cells and 19 SRAMs) against 54,100; the three
        new registers are on no scan chain, and the eight chains are release

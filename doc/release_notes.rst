@@ -10,19 +10,18 @@ database: ``RX_FRAMES_BAD`` counts every bad frame, also when the results of two
 in one core cycle. Release 1.1 counted such a pair once (design review, E1). The interface
 document states the new count and from which release it holds.
 
-Release 1.2 is built, and ``signoff`` passes it, but it is not signed off as a release and has
-no tag. Its setup slack at SS in functional mode is +28.4 ps, 2.9 ps below release 1.1's +31.3 ps,
-and an ECO on a frozen layout may lose at most 2 ps of the margins of the release it changes. The
-worst path is the same in both releases (``axis_exp_tdata[42]`` to
-``u_transport_compare.u_skid.skid_data[42]``). The port budgets count from the mean clock arrival
-of ``core_clk``'s registers, which rose by 2.4 ps when every signal wire beside the kept clock
-wires was routed again. No timing repair was made. Until a release 1.2 keeps that margin, take
-release 1.1.
+Release 1.2 is signed off and tagged ``v1.2``. ``signoff run signoff/shumen_ule_bad_count.toml``
+and the same with ``--release`` on its layout ended ``SIGNOFF PASS shumen_ule_bad_count: 31
+passed; not applicable: antenna, levels, faults``, and its margins stay within 2 ps of release
+1.1's: setup at SS +29.6 ps in functional mode (release 1.1: +31.3 ps) and hold at FF +6.5 ps in
+both modes (+6.3 ps).
 
-Its layout comes from run r19, a clean checkout of commit 72bac8c that ``make signoff THREADS=8``
-took through release 1.1 (databases equal to r15's) and then the ECO; the checkout was brought to
-commit b9e129b before the ECO began and to commit 448b904, which adds release 1.2's views and
-record rows, before the ECO's sign-off (``runs/r17_eco_bad_count.rst``, ``runs/excerpts/r19.txt``).
+Its layout comes from run r19, a clean checkout of commit 72bac8c that ``make signoff
+THREADS=8`` took through release 1.1 (databases equal to r15's) and then the ECO. The checkout
+was brought to commit b9e129b before the ECO began, to commit 448b904 (release 1.2's views and
+record rows) before the ECO's sign-off, and to commit 756eca1 for the setup repair, after which
+``make eco-gds eco-views`` redid the ECO's final stage and views and ``make eco-signoff`` ran again
+(``runs/r17_eco_bad_count.rst``, ``runs/excerpts/r19.txt``).
 
 Changes from release 1.1
 ------------------------
@@ -38,24 +37,35 @@ Changes from release 1.1
   for the three leaf nets that gain a register. Routing only the changed nets and their
   neighbours' stopped on a pin without an access point four times out of four. The fill goes
   back afterwards under its own names.
+* Routing every signal net again cost 2.9 ps of setup at SS on ``axis_exp_tdata[42]``, since the
+  clock nets' coupling changed with the wires beside them and core_clk's mean register arrival,
+  from which the port budgets count, rose by 2.4 ps. The ECO's final stage repairs it by giving
+  ``hold5972``, the second HB4 delay cell on that port's path, its LVT twin
+  (``eco/bad_count.swaps``, ``eco/final_pre.tcl``), which changes no wire and leaves +40.7 ps of
+  hold at FF through the cell.
 * The testbench and reference model are release 1.1's. The run ``bad_same_cycle`` that fails on
   release 1.1 is among the extra runs of release 1.2's configuration and passes on the patched RTL.
 
 What has been judged
 --------------------
 
-* ``signoff run signoff/shumen_ule_bad_count.toml`` on r19's ECO layout, as the last step of its
-  ``make signoff``: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``. Frozen judged the final database against release 1.1's: pins,
-  pin order, outline, clock tree and placement kept, with the three new registers and the 104
-  removed gates excepted; its figures met the goals set from the plan before the run: 337 cells added (at most 372), 104 removed (at most 104), none resized or moved, 35,925 nets rerouted (at most 51,716). Equiv compared it with the resynthesized patched netlist,
-  rtl with the patched RTL, and gatesim ran on its netlist.
-* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on the same layout: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``, with nothing open.
+* ``signoff run signoff/shumen_ule_bad_count.toml`` on r19's ECO layout, in ``make eco-signoff``
+  before and after the setup repair: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not
+  applicable: antenna, levels, faults`` both times. Frozen judged the final database against
+  release 1.1's: pins, pin order, outline, clock tree and placement kept, with the three new
+  registers and the 104 removed gates excepted; its figures met the goals set before each run:
+  337 cells added (at most 372), 104 removed (at most 104), 1 resized (at most 1, the repair),
+  none moved, 35,925 nets rerouted (at most 51,716). Equiv compared it with the resynthesized
+  patched netlist, rtl with the patched RTL, and gatesim ran on its netlist.
+* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on the repaired layout: ``SIGNOFF
+  PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
 * The own checks on the ECO's layout passed, and each failed on its bad input: Gray-bus skew and delay, clock insertion and skew at SS and FF, SLVT share, utilization over the L, scan shift through all eight chains, four-state reset on the patched RTL and on the netlist, and the lane-skew and workload runs on the netlist.
-* Setup at SS: +28.4 ps in functional mode (release 1.1: +31.3 ps), +485.6 ps in shift mode
+* Setup at SS: +29.6 ps in functional mode (release 1.1: +31.3 ps), +485.6 ps in shift mode
   (+480.9 ps). Hold at FF: +6.5 ps in both modes (+6.3 ps). Power 142.21 mW (142.18 mW), static IR drop 2.70% on VSS and 2.00% on VDD (equal to release 1.1's).
 * Release 1.2's LEF (``views/shumen_ule_1.2.lef``) equals release 1.1's. Its Liberty models
   (``views/shumen_ule_1.2_SS.lib``, ``_TT``, ``_FF``) differ from release 1.1's in pin
-  capacitances and arcs, since every signal net was routed again, and give an area of
+  capacitances and arcs, since every signal net was routed again and one delay cell is LVT, and
+  give an area of
   15,761.9 um2 against 15,740.6 um2.
 * The patched RTL passed bench (20 of 20, ``bad_same_cycle`` among the extra runs), coverage
   (99.9% and 99.5%) and mutants (96.7% and 90%, release 1.1's survivors). Throughput (4,665.7 and
@@ -65,7 +75,8 @@ What has been judged
 Open in release 1.2
 -------------------
 
-* Setup at SS in functional mode lost 2.9 ps, beyond the ECO's 2 ps; see above.
+* No clean checkout of the final commit has been built end to end: r19 was brought forward during
+  the run, as said above. Release 1.2's record rows come from its layout before the setup repair.
 * The three new registers are off the scan chains. Stitching them in would change three chains
   and the tester's patterns.
 * The ECO routed every signal net again (51,713 nets), since routing only the changed nets and

@@ -208,7 +208,8 @@ checks), and committed with the views (commits d2cae89 and 448b904). The checkou
 brought to commit 448b904 before ``make signoff`` went on to ``make eco-signoff``; the added
 commits change only views, records and documents.
 
-``make signoff`` then ran ``make eco-signoff``: sign-off of ``signoff/shumen_ule_bad_count.toml``
+Before the setup repair below, ``make signoff`` then ran ``make eco-signoff``: sign-off of
+``signoff/shumen_ule_bad_count.toml``
 beside the own checks on the ECO's layout, with their bad inputs. Sign-off passed every check,
 frozen, equiv against the resynthesized patched netlist, rtl against the patched RTL, gatesim on
 the ECO's netlist and record against its own rows included::
@@ -233,7 +234,8 @@ passed on the ECO's layout and failed on its bad input, and ``make signoff`` end
 ``signoff run signoff/shumen_ule_bad_count.toml --release`` on the same layout ended ``SIGNOFF
 PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
 
-The picture is r19's ECO database drawn as the README's picture is, with the 337 added cells
+The picture is r19's ECO database drawn as the README's picture is (the repair below changes no
+place or wire), with the 337 added cells
 marked in magenta (``make eco-layout-picture``). They lie in two dense clusters in the upper
 region, with a sparse chain of cells between them.
 
@@ -244,8 +246,8 @@ region, with a sparse chain of cells between them.
 Figures
 =======
 
-Release 1.1 from r16's sign-off, release 1.2 from r19's (``scripts/report_figures.py`` on the two
-``report.json``, ``excerpts/r19.txt``).
+Release 1.1 from r16's sign-off, release 1.2 from r19's last, after the setup repair
+(``scripts/report_figures.py`` on the ``report.json`` files, ``excerpts/r19.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +264,13 @@ Release 1.1 from r16's sign-off, release 1.2 from r19's (``scripts/report_figure
      - 4,665.7 and 4,664.4
    * - Cells added, removed, resized, moved; nets rerouted (frozen)
      - none
-     - 337, 104, 0, 0; 35,925
+     - 337, 104, 1, 0; 35,925
    * - Placed cells, cell area
      - 54,081, 8,862.3 um2
      - 54,314, 8,883.5 um2
    * - Setup SS, func and shift (ps)
      - +31.3 and +480.9
-     - +28.4 and +485.6
+     - +29.6 (+28.4 before the setup repair) and +485.6
    * - Setup TT and FF, func (ps)
      - +134.6 and +173.9
      - +132.0 and +173.4
@@ -298,14 +300,14 @@ Release 1.1 from r16's sign-off, release 1.2 from r19's (``scripts/report_figure
      - 0, pass, pass
    * - Sign-off
      - ``SIGNOFF PASS``, 30 passed
-     - ``SIGNOFF PASS``, 31 passed, and with ``--release``
+     - ``SIGNOFF PASS``, 31 passed, and with ``--release``, before and after the setup repair
 
 
 Setup at SS
 -----------
 
-Setup at SS in functional mode falls from +31.3 ps to +28.4 ps, 2.9 ps, beyond the 2 ps that the
-ECO may lose. Hold at FF (+6.3 to +6.5 ps in both modes) and setup in shift mode do not lose. The
+Before the repair below, setup at SS in functional mode fell from +31.3 ps to +28.4 ps, 2.9 ps,
+beyond the 2 ps that the ECO may lose. Hold at FF (+6.3 to +6.5 ps in both modes) and setup in shift mode do not lose. The
 worst path is the same in both releases, from ``axis_exp_tdata[42]`` through the two hold delay
 cells on that port's path to ``u_transport_compare.u_skid.skid_data[42]``, far from the change::
 
@@ -322,20 +324,69 @@ rose by 2.4 ps at SS (271.6 to 274.0 ps, the reference pin moving to another reg
 ``core_clk`` input's data starts 2.4 ps later. The clock nets kept their wires, but every signal
 wire beside them was routed again, and the extracted coupling of the clock nets changed with it.
 The path's own cells and wires add 0.8 ps and the capture clock 0.2 ps back. The loss comes from
-routing every signal net again, not from the changed logic, and no timing repair was made: the
-setup ECO of release 1.1 had left this path with no cell to swap to SLVT, and its two HB4 delay
-cells were put there by hold repair. A repair would be a scripted stage of its own on the ECO's
-routed database (a faster delay cell on this port's path, judged by hold at FF), followed by the
-final stage, views and sign-off again; it was not tried.
+routing every signal net again, not from the changed logic, so the repair goes on this path only.
+
+The setup repair
+----------------
+
+The port's path holds two HB4xp67 delay cells of RVT, put there by hold repair. Timed on r19's
+ECO database with its SPEF before any change (OpenSTA, the sign-off constraints, one corner a
+session), the second of them, ``hold5972``, could take a faster twin of equal size and pins::
+
+    hold5972 as              setup SS, this path    hold FF through the cell
+    HB4xp67_ASAP7_75t_R           +28.4 ps                +47.2 ps
+    HB4xp67_ASAP7_75t_L           +59.7 ps                +40.7 ps
+    HB4xp67_ASAP7_75t_SL          +77.7 ps                +37.1 ps
+
+With the LVT twin the block's worst setup at SS becomes +29.6 ps (``axis_exp_tdata[50]`` to
+``skid_data[50]``, whose path has the same two delay cells), then +29.7 ps in the register port.
+The LVT twin is enough and keeps most hold margin. A swap between twins changes no wire, so the
+repair is part of the ECO's final stage (commit 5110307): ``eco/final_pre.tcl`` runs release 1.1's
+final setup and then swaps the cells that ``eco/bad_count.swaps`` lists, and stops on a master
+that is not a twin in size and pins (shown on ``BUFx2_ASAP7_75t_L``). The cells_resized goal was
+set to 1 before the run.
+
+In r19's checkout, brought to commit 5110307, ``make eco-gds eco-views`` redid only the final
+stage, the GDS and the views, since the ECO's routing stage had not changed::
+
+    eco: hold5972 swapped from HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L
+    eco: 1 cells swapped
+    == eco_final, func, slow
+    core_clk                     29.6          0.0        0      22093
+
+The Liberty models were committed again (commit 756eca1), and the LEF still equals release 1.1's.
+``make eco-signoff`` (sign-off beside the own checks on the layout and their bad inputs) then ran
+in the same checkout, beside ``signoff run signoff/shumen_ule_bad_count.toml --release``::
+
+    PASS  frozen       6 of 6 items passed, 158 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults
+
+    cells_added 337 (at most 372)
+    cells_removed 104 (at most 104)
+    cells_resized 1 (at most 1)
+    cells_moved 0 (at most 0)
+    nets_rerouted 35925 (at most 51716)
+
+    setup/func/SS 0.029617 ns (at least 0), axis_exp_tdata[50] to u_transport_compare.u_skid.skid_data[50]$_DFFE_PP_/D
+    hold/func/FF 0.006475 ns (at least 0), u_link_tx.g_replay[0].u_replay_buffer.port_enable[2]$_SDFF_PN0_/QN to u_link_tx.g_replay[0].u_replay_buffer.g_bank[2].u_sram.u_macro/ce_in
+
+The own checks passed again on the repaired layout and failed on each bad input, and ``make
+eco-signoff`` ended with status 0. The release run ended ``SIGNOFF PASS shumen_ule_bad_count: 31
+passed; not applicable: antenna, levels, faults``. The record rows, taken before the repair, hold
+within the record check's bounds (setup +28.4 against +29.6 ps). Setup at SS is now 1.7 ps below
+release 1.1's and hold at FF 0.2 ps above it, in both modes, so the ECO keeps its margins, and
+release 1.2 is signed off (tag ``v1.2``).
 
 Not done
 ========
 
-* Setup at SS in functional mode lost 2.9 ps against release 1.1, beyond the ECO's 2 ps, so
-  release 1.2 is not signed off as a release, although ``signoff`` passes it. No timing repair
-  was tried.
+* r19 is not a checkout of one commit from start to end: it was brought forward four times, as
+  said above, by commits that change only the ECO's files, views, records and documents, and the
+  ECO's final stage, views and sign-off were run again in it after the repair. No clean checkout
+  of the final commit has been built end to end.
+* The record rows of release 1.2 come from the layout before the setup repair; they were not
+  recorded again.
 * The three new registers are off the scan chains.
-* r19 is not a checkout of one commit from start to end: it was brought forward twice, as said
-  above, and the added commits change only the ECO's files, views, records and documents. No
-  clean checkout of the final commit has been built.
 

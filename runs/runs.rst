@@ -228,9 +228,9 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 50,016, 337 added, 104 removed
      - not measured
    * - r19
-     - clean checkout of commit 72bac8c (brought to b9e129b, then 448b904): release 1.1, then the ECO of release 1.2 on its final database
-     - GDS of both, whole signoff runs of both, SIGNOFF PASS; release run of release 1.2, SIGNOFF PASS
-     - release 1.1 +31.3; release 1.2 +28.4, extracted
+     - clean checkout of commit 72bac8c (brought to b9e129b, 448b904 and 756eca1): release 1.1, then the ECO of release 1.2 on its final database, with a setup repair
+     - GDS of both, whole signoff runs of both, SIGNOFF PASS; release run of release 1.2, SIGNOFF PASS, before and after the repair
+     - release 1.1 +31.3; release 1.2 +29.6 (+28.4 before the repair), extracted
      - 0
      - release 1.1 +25.0 slow, +6.3 fast; release 1.2 +25.9 slow, +6.5 fast (func and shift), extracted
      - 0
@@ -258,7 +258,8 @@ stood beside that checkout (``excerpts/r16_r17.txt``). Run r17 is the functional
 1.2 on r16's final database (``r17_eco_bad_count.rst``). Run r18 tried two routing changes of the
 ECO on r16's database, and run r19 built both releases from a clean checkout, the ECO routing every
 signal net again, and passed sign-off of both and the release run of release 1.2
-(``r17_eco_bad_count.rst``, ``excerpts/r19.txt``); release 1.2 loses 2.9 ps of setup at SS, beyond
-the ECO's 2 ps.
+(``r17_eco_bad_count.rst``, ``excerpts/r19.txt``). Routing every signal net again cost 2.9 ps of
+setup at SS; a setup repair in the ECO's final stage (one delay cell to its LVT twin) brought it to
++29.6 ps, within the ECO's 2 ps, and the layout is release 1.2.
 
 Records: ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

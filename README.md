@@ -8,7 +8,7 @@ The picture is the routed database of release 1.1 (run r16, equal to r15). Logic
 
 ## Targets and results
 
-Release 1.1 is signed off; its figures come from run r15, built from a clean checkout of commit 8f12742 by `make signoff THREADS=8` on the frozen RTL (commit b69f9da), and judged by `signoff` (`runs/r13_setup_eco.rst`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r15_own_checks.txt`). Run r19 built release 1.1 again with equal databases and figures. Release 1.2, the functional ECO on release 1.1's layout, is not signed off (see Status); its figures come from run r19, a clean checkout of commit 72bac8c brought to commit 448b904 during the run (`runs/r17_eco_bad_count.rst`, `runs/excerpts/r19.txt`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
+Release 1.1 is signed off; its figures come from run r15, built from a clean checkout of commit 8f12742 by `make signoff THREADS=8` on the frozen RTL (commit b69f9da), and judged by `signoff` (`runs/r13_setup_eco.rst`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r15_own_checks.txt`). Run r19 built release 1.1 again with equal databases and figures. Release 1.2, the functional ECO on release 1.1's layout, is signed off; its figures come from run r19, a clean checkout of commit 72bac8c brought to commit 756eca1 during the run (see Status, `runs/r17_eco_bad_count.rst`, `runs/excerpts/r19.txt`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
 
 | Target | Limit | Release 1.1, r15 | Release 1.2, r19 | Source |
 |---|---|---|---|---|
@@ -17,7 +17,7 @@ Release 1.1 is signed off; its figures come from run r15, built from a clean che
 | Size | about 50,000 cells | 50,016 cells, 14,064 um2 with macros (signoff size: 49,997) | signoff size 50,433 (the patched RTL synthesized again); 54,314 placed cells against 54,081 | synthesis, signoff size, placement |
 | Outline, `die_area_um2` | 38,635 to 38,637 | 38,635.8 (S = 98.28 um, L of 28,977 um2) | 38,635.8, LEF equal to release 1.1's | signoff goals, `make eco-views-commit` |
 | Utilization over the L | 53% at the floorplan | 52.84% at the floorplan, 55.56% routed | 52.84% at the floorplan (release 1.1's), 55.64% routed | own check `utilization-l` |
-| Setup, `func`, routed and extracted | met | +31.3 ps SS, +134.6 ps TT, +173.9 ps FF | +28.4 ps SS, +132.0 ps TT, +173.4 ps FF | signoff slack |
+| Setup, `func`, routed and extracted | met | +31.3 ps SS, +134.6 ps TT, +173.9 ps FF | +29.6 ps SS, +132.0 ps TT, +173.4 ps FF | signoff slack |
 | Setup, `shift` | met | +480.9 ps SS | +485.6 ps SS | signoff slack |
 | Hold, both modes | met at SS and FF | func +25.0 ps SS, +6.3 ps FF; shift +25.0 ps SS, +6.3 ps FF | func +25.9 ps SS, +6.5 ps FF; shift +25.9 ps SS, +6.5 ps FF | signoff slack |
 | Clock insertion delay, each functional clock | at most 350 ps | 300.5 ps worst (core_clk), SS | 304.7 ps worst (core_clk), SS | signoff clocks; own check `clock-tree` |
@@ -30,17 +30,17 @@ Release 1.1 is signed off; its figures come from run r15, built from a clean che
 | Coverage, lines and branches | at least 90% | 99.9% and 99.5% | 99.9% and 99.5% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 by the design's own bench, which binds at a release (96.7% and 90%) | 29 of 30 and 18 of 20 (96.7% and 90%), release 1.1's survivors | signoff mutants |
 | Static IR drop, SS, bumps at 43.2 um | at most 3% | 2.70% (17.0 mV) on VSS, 2.00% on VDD | 2.70% (17.0 mV) on VSS, 2.00% on VDD | signoff ir |
-| Hold cells | none set | 2,090 (2,007 HB delay cells, 83 buffers), against 11,263 in r05 | release 1.1's; the ECO added none | `runs/r09_repeat.rst`, `runs/r17_eco_bad_count.rst` |
+| Hold cells | none set | 2,090 (2,007 HB delay cells, 83 buffers), against 11,263 in r05 | release 1.1's, one of them now LVT; the ECO added none | `runs/r09_repeat.rst`, `runs/r17_eco_bad_count.rst` |
 | Routing, DRC, LVS | clean | 0 router violations, no drc marker beyond the rules that stock blocks break too, GDS traced whole | 0 router violations, no drc marker beyond the stock rules, GDS traced whole | signoff routing, drc, lvs |
-| ECO margins against release 1.1 | setup SS and hold FF within 2 ps or better, both modes | | hold and shift setup better; func setup at SS 2.9 ps worse, on `axis_exp_tdata[42]` (not met) | signoff slack, `runs/r17_eco_bad_count.rst` |
-| ECO's frozen items and goals | pins, pin order, outline, clock tree, placement kept; goals from the plan | | kept; 337 cells added (goal at most 372), 104 removed (104), 0 resized, 0 moved, 35,925 nets rerouted (51,716) | signoff frozen, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, in `make signoff` and with `--release`; not signed off as a release (ECO margin) | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r19.txt` |
+| ECO margins against release 1.1 | setup SS and hold FF within 2 ps or better, both modes | | func setup at SS 1.7 ps worse (+29.6 ps, on `axis_exp_tdata[50]`), after a setup repair of one delay cell; hold and shift setup better | signoff slack, `runs/r17_eco_bad_count.rst` |
+| ECO's frozen items and goals | pins, pin order, outline, clock tree, placement kept; goals from the plan | | kept; 337 cells added (goal at most 372), 104 removed (104), 1 resized (1), 0 moved, 35,925 nets rerouted (51,716) | signoff frozen, goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, in `make eco-signoff` and with `--release` | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r19.txt` |
 
 ## Status
 
-Release 1.2 is built and passes `signoff`, but it is not signed off as a release and has no tag. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`). Run r19, a clean checkout of commit 72bac8c built by `make signoff THREADS=8`, rebuilt release 1.1 with databases equal to r15's and then made the ECO; its checkout was brought to commit b9e129b before the ECO began and to commit 448b904 (release 1.2's views and record rows) before the ECO's sign-off, commits that change only the ECO's files, views, records and documents. Both configurations ended `SIGNOFF PASS` in that `make signoff` (release 1.1: 30 passed; release 1.2: 31 passed, frozen, equiv, rtl, gatesim and record judged), the own checks passed on the ECO's layout and failed on each bad input, and `signoff run signoff/shumen_ule_bad_count.toml --release` on the same layout ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed`. The ECO kept pins, pin order, outline, clock tree and placement, added 337 cells and removed 104 within goals set before the run, and release 1.2's LEF equals release 1.1's.
+Release 1.2 is signed off and tagged `v1.2` (`doc/release_notes.rst`); its layout and views come from commit 756eca1. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), with a setup repair in its final stage. Its layout comes from run r19, a clean checkout of commit 72bac8c built by `make signoff THREADS=8`: release 1.1 with databases equal to r15's (`SIGNOFF PASS shumen_ule: 30 passed`, lock judged), then the ECO, whose routing stage routed every signal net again. The checkout was brought forward three times during the run, by commits that change only the ECO's files, views, records and documents: to b9e129b before the ECO began, to 448b904 (views and record rows) before the ECO's sign-off, and to 756eca1 for the setup repair, after which `make eco-gds eco-views` redid only the ECO's final stage and views and `make eco-signoff` was run again in that checkout. Its last `make eco-signoff` ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`, with frozen, equiv against the resynthesized patched netlist, rtl against the patched RTL, gatesim on its netlist and record judged, and the own checks passed on the ECO's layout and failed on each bad input. `signoff run signoff/shumen_ule_bad_count.toml --release` on the same layout ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`. The ECO kept pins, pin order, outline, clock tree and placement; it added 337 cells, removed 104 and gave one delay cell its LVT twin, within goals set before each run, and release 1.2's LEF equals release 1.1's.
 
-What stops release 1.2: setup at SS in functional mode is +28.4 ps against release 1.1's +31.3 ps, a loss of 2.9 ps where the ECO may lose 2 ps. The worst path is the same in both releases, `axis_exp_tdata[42]` to `u_transport_compare.u_skid.skid_data[42]`. The ECO routed every signal net again, since routing only the changed nets and their neighbours' stopped on a pin without an access point four times out of four; the clock nets kept their wires, but their extracted coupling changed with the wires beside them, and core_clk's mean register arrival, from which the port budgets count, rose by 2.4 ps at SS. Hold at FF (+6.5 ps) and shift setup improved. No timing repair was tried. The record is `runs/r17_eco_bad_count.rst`, with the layout picture of release 1.2 and its added cells marked (`runs/shumen_ule_bad_count.png`). Until a release 1.2 keeps that margin, take release 1.1.
+Margins against release 1.1: setup at SS in functional mode is +29.6 ps against +31.3 ps, within the 2 ps that the ECO may lose, and hold at FF +6.5 ps against +6.3 ps in both modes. Routing every signal net again first cost 2.9 ps of setup (+28.4 ps on `axis_exp_tdata[42]`), since core_clk's mean register arrival, from which the port budgets count, rose by 2.4 ps with the new wires beside the clock nets; the repair gives the second hold delay cell on that port's path its LVT twin, which changes no wire. The record is `runs/r17_eco_bad_count.rst`, with the layout picture of release 1.2 and its added cells marked (`runs/shumen_ule_bad_count.png`). No clean checkout of the final commit has been built end to end; that is the next proof that one `make signoff` rebuilds both releases.
 
 Release 1.1 at the latest commit is signed off. Runs r16 and r19 built it again from clean checkouts (commits ce64721 and 72bac8c) on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (r16: 29 checks, lock not applicable beside that checkout; r19: 30 checks, lock judged). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
 
@@ -50,8 +50,8 @@ This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff ru
 
 Open, and not a sign-off check:
 
-- `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once. The frozen RTL counts at most one a cycle. Release 1.2's patch fixes it, and passes the run on its RTL and its netlist; release 1.2 is not signed off.
-- Release 1.2: func setup at SS 2.9 ps below release 1.1's (above); its three new registers are off the scan chains.
+- `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once in release 1.1, whose frozen RTL counts at most one a cycle. Release 1.2 fixes it, and the run passes on its RTL and its netlist.
+- Release 1.2: its three new registers are off the scan chains; its record rows come from the layout before the setup repair; no clean checkout of its final commit has been built end to end (r19 was brought forward during the run).
 - Hold at FF is +6.3 ps in both modes, on an SRAM's `ce_in`. The flow's repair resized six of the eight `scan_in` delay cells back to BUFx2.
 - The worst slew, at the input of `_65024_`, is 304.0 ps at SS and 307.6 ps at FF against the limit of 320 ps. It was 286.9 ps at SS in r07 and has been 304.0 ps since r11, before the setup ECO.
 - The setup ECO leaves 18 endpoints under 40 ps with nothing left to swap. The worst, `axis_exp_tdata[42]`, passes two HB4 delay cells that hold repair put on the port's path.
