@@ -22,7 +22,8 @@ Release 1.2 changes one thing for the chip: ``RX_FRAMES_BAD`` counts every bad
 frame, two in one core cycle included (interface document, Counters). It is a
 functional ECO on release 1.1's layout, signed off as release 1.2 (see the
 release notes). Its views, built by ``make eco-views`` from run r19's ECO
-database after its setup repair, are committed under their own names:
+database after its setup repair and built again equal by run r20, a clean
+checkout built end to end, are committed under their own names:
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ database after its setup repair, are committed under their own names:
 
 The tables below are release 1.1's. For release 1.2, core_clk's latest
 insertion at SS is 304.7 ps against 300.5 ps, and its skew 61.7 ps against
-58.9 ps (own check ``clock-tree`` on r19's ECO layout), so the interface
+58.9 ps (own check ``clock-tree`` on the ECO layout of runs r19 and r20), so the interface
 budgets, which count from the mean clock arrival, start 2.4 ps later at SS.
 
 Hand-off views

@@ -16,12 +16,16 @@ passed; not applicable: antenna, levels, faults``, and its margins stay within 2
 1.1's: setup at SS +29.6 ps in functional mode (release 1.1: +31.3 ps) and hold at FF +6.5 ps in
 both modes (+6.3 ps).
 
-Its layout comes from run r19, a clean checkout of commit 72bac8c that ``make signoff
-THREADS=8`` took through release 1.1 (databases equal to r15's) and then the ECO. The checkout
-was brought to commit b9e129b before the ECO began, to commit 448b904 (release 1.2's views and
-record rows) before the ECO's sign-off, and to commit 756eca1 for the setup repair, after which
-``make eco-gds eco-views`` redid the ECO's final stage and views and ``make eco-signoff`` ran again
-(``runs/r17_eco_bad_count.rst``, ``runs/excerpts/r19.txt``).
+Its layout comes from run r20, a clean checkout of commit 287816c (tag ``v1.2`` with the README's
+CI figure added) that ``make signoff THREADS=8`` took end to end, not brought forward and with no
+step by hand: release 1.1 (databases equal to r15's, ``SIGNOFF PASS shumen_ule: 30 passed``), the
+ECO, release 1.2's views (equal to the committed ones) and its sign-off. ``signoff run
+signoff/shumen_ule_bad_count.toml --release`` on r20's layout passed, and passed again after the
+record row of setup slack was renewed from that layout (commit d872861). r20's databases equal
+those of run r19, the first build of release 1.2, whose checkout was brought forward during its
+run to commit b9e129b before the ECO began, to 448b904 before the ECO's sign-off and to 756eca1
+for the setup repair (``runs/r17_eco_bad_count.rst``, ``runs/excerpts/r19.txt``,
+``runs/excerpts/r20.txt``).
 
 Changes from release 1.1
 ------------------------
@@ -50,15 +54,16 @@ What has been judged
 --------------------
 
 * ``signoff run signoff/shumen_ule_bad_count.toml`` on r19's ECO layout, in ``make eco-signoff``
-  before and after the setup repair: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not
-  applicable: antenna, levels, faults`` both times. Frozen judged the final database against
+  before and after the setup repair, and on r20's in ``make signoff``: ``SIGNOFF PASS
+  shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`` each time. Frozen judged the final database against
   release 1.1's: pins, pin order, outline, clock tree and placement kept, with the three new
   registers and the 104 removed gates excepted; its figures met the goals set before each run:
   337 cells added (at most 372), 104 removed (at most 104), 1 resized (at most 1, the repair),
   none moved, 35,925 nets rerouted (at most 51,716). Equiv compared it with the resynthesized
   patched netlist, rtl with the patched RTL, and gatesim ran on its netlist.
-* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on the repaired layout: ``SIGNOFF
-  PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
+* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on r19's repaired layout, and on
+  r20's at commits 287816c and d872861: ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not
+  applicable: antenna, levels, faults`` each time.
 * The own checks on the ECO's layout passed, and each failed on its bad input: Gray-bus skew and delay, clock insertion and skew at SS and FF, SLVT share, utilization over the L, scan shift through all eight chains, four-state reset on the patched RTL and on the netlist, and the lane-skew and workload runs on the netlist.
 * Setup at SS: +29.6 ps in functional mode (release 1.1: +31.3 ps), +485.6 ps in shift mode
   (+480.9 ps). Hold at FF: +6.5 ps in both modes (+6.3 ps). Power 142.21 mW (142.18 mW), static IR drop 2.70% on VSS and 2.00% on VDD (equal to release 1.1's).
@@ -75,8 +80,6 @@ What has been judged
 Open in release 1.2
 -------------------
 
-* No clean checkout of the final commit has been built end to end: r19 was brought forward during
-  the run, as said above. Release 1.2's record rows come from its layout before the setup repair.
 * The three new registers are off the scan chains. Stitching them in would change three chains
   and the tester's patterns.
 * The ECO routed every signal net again (51,713 nets), since routing only the changed nets and

@@ -1,5 +1,5 @@
 =====================================================================
-r16 to r19: release 1.1 rebuilt, and the ECO of release 1.2
+r16 to r20: release 1.1 rebuilt, and the ECO of release 1.2
 =====================================================================
 
 Release 1.1 counts at most one bad frame a cycle in ``RX_FRAMES_BAD`` (design review, E1). Release
@@ -379,14 +379,36 @@ within the record check's bounds (setup +28.4 against +29.6 ps). Setup at SS is 
 release 1.1's and hold at FF 0.2 ps above it, in both modes, so the ECO keeps its margins, and
 release 1.2 is signed off (tag ``v1.2``).
 
+r20: both releases from one clean checkout
+==========================================
+
+Run r20 is a clean checkout of commit 287816c (tag ``v1.2`` with the README's CI figure added)
+built by ``make signoff THREADS=8``, not brought forward and with no step by hand
+(``excerpts/r20.txt``). It took 3 h 50 min on 8 threads: release 1.1 to GDS and its views, its
+sign-off and the own checks on its layout with their bad inputs; beside them the ECO, whose
+detailed routing of 51,713 nets took 1 h 33 min (peak 25.2 GB) and ended with no violation and no
+antenna break; then the final stage with the setup repair (``hold5972`` to its LVT twin), release
+1.2's views and ``make eco-signoff``::
+
+    SIGNOFF PASS shumen_ule: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults
+
+Lock was judged in both. The own checks passed on both layouts and failed on each bad input.
+Release 1.1's databases equal r19's, and so r15's, by md5 from ``1_synth.odb`` to
+``6_final.odb``. Release 1.2's ``5_route.odb``, ``6_final.odb`` and netlist equal r19's after the
+repair; its SPEF differs only in the date line, and its synthesized netlist only in the build
+folder's name in the source attributes. Every view of both releases equals the committed one
+(rebuilt 4 of 4 in each configuration), and every sign-off figure equals r19's.
+
+``signoff run signoff/shumen_ule_bad_count.toml --release`` on r20's layout, in its checkout,
+ended ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
+The record row ``setup_slack_ns`` of release 1.2, taken before the setup repair (0.028367 ns), was
+then renewed from r20's layout by ``--only slack --record`` in a clean clone of 287816c reading
+r20's build folder (0.029617 ns, commit d872861; every other row already equalled r20's figures),
+and the release run, in the same clone brought to d872861, passed again against the renewed row.
+
 Not done
 ========
 
-* r19 is not a checkout of one commit from start to end: it was brought forward four times, as
-  said above, by commits that change only the ECO's files, views, records and documents, and the
-  ECO's final stage, views and sign-off were run again in it after the repair. No clean checkout
-  of the final commit has been built end to end.
-* The record rows of release 1.2 come from the layout before the setup repair; they were not
-  recorded again.
 * The three new registers are off the scan chains.
 

@@ -237,6 +237,16 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - 50,016; release 1.2 337 added, 104 removed
      - 14,064 (release 1.1); release 1.2's Liberty area is 21.3 um2 above release 1.1's
+   * - r20
+     - clean checkout of commit 287816c, not brought forward: release 1.1, then the ECO of release 1.2 on its final database, with the setup repair
+     - GDS of both, whole signoff runs of both, SIGNOFF PASS; release run of release 1.2, SIGNOFF PASS; databases equal to r19's
+     - release 1.1 +31.3; release 1.2 +29.6, extracted
+     - 0
+     - release 1.1 +25.0 slow, +6.3 fast; release 1.2 +25.9 slow, +6.5 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016; release 1.2 337 added, 104 removed
+     - 14,064 (release 1.1); release 1.2's Liberty area is 21.3 um2 above release 1.1's
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -260,6 +270,9 @@ ECO on r16's database, and run r19 built both releases from a clean checkout, th
 signal net again, and passed sign-off of both and the release run of release 1.2
 (``r17_eco_bad_count.rst``, ``excerpts/r19.txt``). Routing every signal net again cost 2.9 ps of
 setup at SS; a setup repair in the ECO's final stage (one delay cell to its LVT twin) brought it to
-+29.6 ps, within the ECO's 2 ps, and the layout is release 1.2.
++29.6 ps, within the ECO's 2 ps. Run r20, a clean checkout of commit 287816c built end to end by
+``make signoff THREADS=8`` with no step by hand, gave databases equal to r19's for both releases,
+passed sign-off of both and the release run of release 1.2, and its layout is release 1.2
+(``r17_eco_bad_count.rst``, ``excerpts/r20.txt``).
 
 Records: ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

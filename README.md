@@ -8,9 +8,9 @@ The picture is the routed database of release 1.1 (run r16, equal to r15). Logic
 
 ## Targets and results
 
-Release 1.1 is signed off; its figures come from run r15, built from a clean checkout of commit 8f12742 by `make signoff THREADS=8` on the frozen RTL (commit b69f9da), and judged by `signoff` (`runs/r13_setup_eco.rst`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r15_own_checks.txt`). Run r19 built release 1.1 again with equal databases and figures. Release 1.2, the functional ECO on release 1.1's layout, is signed off; its figures come from run r19, a clean checkout of commit 72bac8c brought to commit 756eca1 during the run (see Status, `runs/r17_eco_bad_count.rst`, `runs/excerpts/r19.txt`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
+Release 1.1 is signed off; its figures come from run r15, built from a clean checkout of commit 8f12742 by `make signoff THREADS=8` on the frozen RTL (commit b69f9da), and judged by `signoff` (`runs/r13_setup_eco.rst`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r15_own_checks.txt`). Runs r19 and r20 built release 1.1 again with equal databases and figures. Release 1.2, the functional ECO on release 1.1's layout, is signed off; its figures come from run r20, a clean checkout of commit 287816c built end to end by `make signoff THREADS=8`, whose databases and figures equal those of run r19 (see Status, `runs/r17_eco_bad_count.rst`, `runs/excerpts/r20.txt`). Targets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless noted. Figures on SRAM timing rest on the macros' typical-only view, derated by 10%, and are estimates.
 
-| Target | Limit | Release 1.1, r15 | Release 1.2, r19 | Source |
+| Target | Limit | Release 1.1, r15 | Release 1.2, r20 | Source |
 |---|---|---|---|---|
 | Receive throughput, `bench_rx_mbyte_s` | at least 4,660 | 4,665.7 | 4,665.7 | signoff bench, `test=workload` |
 | Transmit throughput, `bench_tx_mbyte_s` | at least 4,660 | 4,664.4 | 4,664.4 | same |
@@ -24,7 +24,7 @@ Release 1.1 is signed off; its figures come from run r15, built from a clean che
 | Clock skew, each functional clock | at most 80 ps | 58.9 ps core_clk, 38.8 ps worst rx, 6.4 ps tx, SS | 61.7 ps core_clk, 39.1 ps worst rx, 6.4 ps tx, SS | same |
 | Gray bus bit-to-bit skew | at most 300 ps | 33.7 ps worst (transmit FIFO write pointer), SS | 32.7 ps worst (same bus), SS | own check `gray-skew`, `doc/gray_bus.rst` |
 | Gray bus delay | at most 833 ps | 315.1 ps worst, SS | 314.4 ps worst, SS | same |
-| Lane skew | 8 symbols absorbed | 8 and 9 symbols absorbed, 19 flushed by the marker timeout, on the RTL and the r15 netlist | the same on the patched RTL and the r19 ECO netlist | extra bench runs, own check `lane-skew-gates`, `runs/lane_skew.rst` |
+| Lane skew | 8 symbols absorbed | 8 and 9 symbols absorbed, 19 flushed by the marker timeout, on the RTL and the r15 netlist | the same on the patched RTL and the r20 ECO netlist | extra bench runs, own check `lane-skew-gates`, `runs/lane_skew.rst` |
 | SLVT share of cells | at most 35% | 4.08% | 4.20% | own check `slvt-share` |
 | Slew, each pin | at most the Liberty limit (320 ps) | 307.6 ps worst, FF (304.0 ps at SS) | 295.5 ps worst, FF (293.2 ps at SS) | signoff electrical |
 | Coverage, lines and branches | at least 90% | 99.9% and 99.5% | 99.9% and 99.5% | signoff coverage |
@@ -34,15 +34,15 @@ Release 1.1 is signed off; its figures come from run r15, built from a clean che
 | Routing, DRC, LVS | clean | 0 router violations, no drc marker beyond the rules that stock blocks break too, GDS traced whole | 0 router violations, no drc marker beyond the stock rules, GDS traced whole | signoff routing, drc, lvs |
 | ECO margins against release 1.1 | setup SS and hold FF within 2 ps or better, both modes | | func setup at SS 1.7 ps worse (+29.6 ps, on `axis_exp_tdata[50]`), after a setup repair of one delay cell; hold and shift setup better | signoff slack, `runs/r17_eco_bad_count.rst` |
 | ECO's frozen items and goals | pins, pin order, outline, clock tree, placement kept; goals from the plan | | kept; 337 cells added (goal at most 372), 104 removed (104), 1 resized (1), 0 moved, 35,925 nets rerouted (51,716) | signoff frozen, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, in `make eco-signoff` and with `--release` | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r19.txt` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed, in `make eco-signoff` and with `--release` | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r20.txt` |
 
 ## Status
 
-Release 1.2 is signed off and tagged `v1.2` (`doc/release_notes.rst`); its layout and views come from commit 756eca1. It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), with a setup repair in its final stage. Its layout comes from run r19, a clean checkout of commit 72bac8c built by `make signoff THREADS=8`: release 1.1 with databases equal to r15's (`SIGNOFF PASS shumen_ule: 30 passed`, lock judged), then the ECO, whose routing stage routed every signal net again. The checkout was brought forward three times during the run, by commits that change only the ECO's files, views, records and documents: to b9e129b before the ECO began, to 448b904 (views and record rows) before the ECO's sign-off, and to 756eca1 for the setup repair, after which `make eco-gds eco-views` redid only the ECO's final stage and views and `make eco-signoff` was run again in that checkout. Its last `make eco-signoff` ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`, with frozen, equiv against the resynthesized patched netlist, rtl against the patched RTL, gatesim on its netlist and record judged, and the own checks passed on the ECO's layout and failed on each bad input. `signoff run signoff/shumen_ule_bad_count.toml --release` on the same layout ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`. The ECO kept pins, pin order, outline, clock tree and placement; it added 337 cells, removed 104 and gave one delay cell its LVT twin, within goals set before each run, and release 1.2's LEF equals release 1.1's.
+Release 1.2 is signed off and tagged `v1.2` (`doc/release_notes.rst`). It changes one thing: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle, which release 1.1 counts once (`bad_same_cycle`). The change is a functional ECO on release 1.1's routed database (`eco/`, `make eco`), whose routing stage routes every signal net again, with a setup repair in its final stage. Its layout comes from run r20, a clean checkout of commit 287816c (tag `v1.2` and the README's CI figure) built end to end by `make signoff THREADS=8` in 3 h 50 min, not brought forward and with no step by hand: release 1.1 with databases equal to r15's and `SIGNOFF PASS shumen_ule: 30 passed` (lock judged), its own checks, then the ECO (detailed routing 1 h 33 min, no violation), release 1.2's views, equal to the committed ones, and `make eco-signoff`: `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`, with frozen, equiv against the resynthesized patched netlist, rtl against the patched RTL, gatesim on its netlist and record judged, and the own checks passed on the ECO's layout and failed on each bad input. `signoff run signoff/shumen_ule_bad_count.toml --release` on r20's layout ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`. Release 1.2's record row of setup slack, taken before the setup repair, was then renewed from r20's layout (commit d872861), and the release run passed again against it (`runs/excerpts/r20.txt`). r20's databases equal those of run r19, whose checkout had been brought forward during its run. The ECO kept pins, pin order, outline, clock tree and placement; it added 337 cells, removed 104 and gave one delay cell its LVT twin, within goals set before the run, and release 1.2's LEF equals release 1.1's.
 
-Margins against release 1.1: setup at SS in functional mode is +29.6 ps against +31.3 ps, within the 2 ps that the ECO may lose, and hold at FF +6.5 ps against +6.3 ps in both modes. Routing every signal net again first cost 2.9 ps of setup (+28.4 ps on `axis_exp_tdata[42]`), since core_clk's mean register arrival, from which the port budgets count, rose by 2.4 ps with the new wires beside the clock nets; the repair gives the second hold delay cell on that port's path its LVT twin, which changes no wire. The record is `runs/r17_eco_bad_count.rst`, with the layout picture of release 1.2 and its added cells marked (`runs/shumen_ule_bad_count.png`). No clean checkout of the final commit has been built end to end; that is the next proof that one `make signoff` rebuilds both releases.
+Margins against release 1.1: setup at SS in functional mode is +29.6 ps against +31.3 ps, within the 2 ps that the ECO may lose, and hold at FF +6.5 ps against +6.3 ps in both modes. Routing every signal net again first cost 2.9 ps of setup (+28.4 ps on `axis_exp_tdata[42]`, run r19), since core_clk's mean register arrival, from which the port budgets count, rose by 2.4 ps with the new wires beside the clock nets; the repair gives the second hold delay cell on that port's path its LVT twin, which changes no wire. The record is `runs/r17_eco_bad_count.rst`, with the layout picture of release 1.2 and its added cells marked (`runs/shumen_ule_bad_count.png`).
 
-Release 1.1 at the latest commit is signed off. Runs r16 and r19 built it again from clean checkouts (commits ce64721 and 72bac8c) on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (r16: 29 checks, lock not applicable beside that checkout; r19: 30 checks, lock judged). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
+Release 1.1 at the latest commit is signed off. Runs r16, r19 and r20 built it again from clean checkouts (commits ce64721, 72bac8c and 287816c) on a replacement machine, with databases equal to r15's byte for byte, and its sign-off passed again (r16: 29 checks, lock not applicable beside that checkout; r19 and r20: 30 checks, lock judged). Run r15, a clean checkout of commit 8f12742 taken by `make signoff THREADS=8` through the flow, the views and `signoff run signoff/shumen_ule.toml`, ended `SIGNOFF PASS shumen_ule: 30 passed`, with frozen, antenna, levels and faults not applicable, its views equal to the committed ones and every figure equal to the ones recorded in `runs/signoff.csv`. The own checks passed on its layout and failed on each bad input. No step was made by hand.
 
 Two changes made this possible (`runs/r13_setup_eco.rst`). Since commit add5880 two builds of one commit give equal databases: run r13, a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing on 8 threads and was the first clean build to end `SIGNOFF PASS`. A setup ECO after the clock tree ECO then swaps the cells of every path under 40 ps at SS to their SLVT twins, which keep footprint and pins, and takes back each swap that leaves a hold path under 15 ps at FF. It kept 168 swaps and raised setup at SS from +22.5 ps to +31.3 ps, above r05's +25.1 ps, with hold unchanged at +6.3 ps at FF. The views and figures of that layout were committed from r11e, r11's database carried through the ECO, and r14 (r13's checkout brought to the new flow) and r15 built them again.
 
@@ -51,7 +51,7 @@ This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff ru
 Open, and not a sign-off check:
 
 - `bad_same_cycle` (`make bench-misses`, own row in `signoff/pending`): two bad frames whose results fall in one cycle raise `RX_FRAMES_BAD` once in release 1.1, whose frozen RTL counts at most one a cycle. Release 1.2 fixes it, and the run passes on its RTL and its netlist.
-- Release 1.2: its three new registers are off the scan chains; its record rows come from the layout before the setup repair; no clean checkout of its final commit has been built end to end (r19 was brought forward during the run).
+- Release 1.2: its three new registers are off the scan chains (stitching them in would change three chains and the tester's patterns).
 - Hold at FF is +6.3 ps in both modes, on an SRAM's `ce_in`. The flow's repair resized six of the eight `scan_in` delay cells back to BUFx2.
 - The worst slew, at the input of `_65024_`, is 304.0 ps at SS and 307.6 ps at FF against the limit of 320 ps. It was 286.9 ps at SS in r07 and has been 304.0 ps since r11, before the setup ECO.
 - The setup ECO leaves 18 endpoints under 40 ps with nothing left to swap. The worst, `axis_exp_tdata[42]`, passes two HB4 delay cells that hold repair put on the port's path.
