@@ -46,7 +46,7 @@ Release 1.1 at the latest commit is signed off. Runs r16, r19 and r20 built it a
 
 Two changes made this possible (`runs/r13_setup_eco.rst`). Since commit add5880 two builds of one commit give equal databases: run r13, a clean checkout of r11's flow, repeated r11 byte for byte through detailed routing on 8 threads and was the first clean build to end `SIGNOFF PASS`. A setup ECO after the clock tree ECO then swaps the cells of every path under 40 ps at SS to their SLVT twins, which keep footprint and pins, and takes back each swap that leaves a hold path under 15 ps at FF. It kept 168 swaps and raised setup at SS from +22.5 ps to +31.3 ps, above r05's +25.1 ps, with hold unchanged at +6.3 ps at FF. The views and figures of that layout were committed from r11e, r11's database carried through the ECO, and r14 (r13's checkout brought to the new flow) and r15 built them again.
 
-This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 21 minutes (1,262 s) from a clean checkout with an empty HOME at commit e8b7f98, tag `v1.2`.
+This layout is release 1.1, tagged `v1.1` (`doc/release_notes.rst`). `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 22 minutes (1,304 s) from a clean checkout with an empty HOME at commit f072579.
 
 Open, and not a sign-off check:
 
