@@ -319,7 +319,9 @@ previous FSN plus 1 modulo 32. A replayed frame keeps its FSN.
 The first payload symbol of every data frame is the segment header. Bits 15:8
 are the L3 short header (bit 15 set, device id in bits 14:8). Bits 7:0 are the
 L4 short header (bit 7 set, CPort number in bits 6:1, EOM in bit 0). The
-block reads only the CPort number and EOM.
+block reads only the CPort number and EOM. In a one-byte payload the block
+reads the padding byte as the L4 header, so a device that sends 0 selects
+CPort 0 with EOM 0.
 
 Lanes and groups
 ----------------
@@ -335,20 +337,21 @@ the same number of whole lane words after it. The receiver finds the marker at
 any of the four symbol positions of an RMMI word, and symbols before the
 marker or after the last whole lane word are ignored. It aligns the lane to
 the first MK0 with its K flag set that it finds in the burst, so the symbols
-before the marker in its RMMI word must not hold one. A lane looks for a new
-marker only after its burst has ended. The lanes may be skewed against one
-another by up to 8 lane symbols. The transmitter always sends the marker word
-at symbol position 0.
+before the marker in its RMMI word must not hold one. A lane takes a new
+marker position only after its burst has ended. The lanes may be skewed
+against one another by up to 8 lane symbols. The transmitter always sends the
+marker word at symbol position 0.
 
 The receiver reads the four lanes in lockstep once it has found the marker on
 all of them. It flushes all four lanes, logs ``FLUSH`` and waits for the next
-burst when a lane's buffer fills (cause 0), when some but not all lanes show a
-marker word in one group (cause 3), or, while it still searches for the markers
-after a reset or a flush, when some but not all lanes have shown their marker
-word for 16 core cycles (cause 2). Such a group is not passed on. A burst in
-which every lane starts a new marker word at the same group is taken as a new
-burst. Once the lanes are read in lockstep, a new burst waits for its late
-lane with no time limit, and only a full buffer ends the wait.
+group in which every lane shows a marker word, in a new burst or inside the
+current one, when a lane's buffer fills (cause 0), when some but not all lanes
+show a marker word in one group (cause 3), or, while it still searches for the
+markers after a reset or a flush, when some but not all lanes have shown their
+marker word for 16 core cycles (cause 2). Such a group is not passed on. A
+burst in which every lane starts a new marker word at the same group is taken
+as a new burst. Once the lanes are read in lockstep, a new burst waits for its
+late lane with no time limit, and only a full buffer ends the wait.
 
 Each lane scrambles its own symbols in both directions. A 16-bit state is
 loaded with 0xFFFF on the marker word. For every lane symbol after the marker
@@ -385,7 +388,8 @@ logs.
      - A control symbol arrives inside a frame where no control symbol
        belongs. If it is a SOF, AFC or NAC it starts the next frame.
    * - 2
-     - The payload has no symbol, or more than 144.
+     - The payload has no symbol, or more than 144. The frame ends at its
+       145th payload symbol, and what follows is outside a frame.
    * - 3
      - The frame contains a COF.
    * - 4
@@ -419,7 +423,8 @@ The NAC state has one bit per class (``STATUS`` bits 5:4). An out-of-sequence
 frame sets its class's bit. A bad frame cannot be assigned a class reliably,
 so it sets both. A NAC is sent only when a bad or out-of-sequence frame
 arrives while both bits are clear, so there is one NAC per episode for the
-link. Both bits clear when a frame of either class is accepted.
+link. NAC requests that wait together are merged into one NAC frame. Both bits
+clear when a frame of either class is accepted.
 
 The block requests an AFC for a class when it accepts a frame of the class,
 receives an intact duplicate of the class, receives an AFC of the class with a
@@ -484,9 +489,13 @@ available credit is below 9 units, the block sends an AFC of that class with
 the request bit set, and another after every further ``REPLAY_TIMEOUT`` cycles
 while the frame still waits. The device must answer each with an AFC of the
 class, so that a lost AFC from the device cannot stop the class for good. The
-wait is counted whatever the value of ``CTRL.replay_timer_enable``. The request
-bit goes on the next AFC of the class, which also carries any acknowledgement
-or credit that was waiting. Every other AFC has the bit clear.
+wait is counted whatever the value of ``CTRL.replay_timer_enable``. It logs
+no event. The request bit goes on the next AFC of the class, which also
+carries any acknowledgement or credit that was waiting. Every other AFC has
+the bit clear.
+
+Packets become frames in stream order, so a packet that waits holds back the
+packets behind it, of either class.
 
 Replay
 ------
@@ -542,7 +551,7 @@ frame that it has started. Its order is:
 1. NAC;
 2. AFC of TC1, then AFC of TC0;
 3. replay, TC1 before TC0;
-4. new frame, TC1 before TC0.
+4. new frame, in stream order.
 
 A replay started by a received NAC symbol is the exception. Its first frame
 goes ahead of any NAC or AFC frame that is waiting, so that control requests
@@ -553,10 +562,11 @@ Frames follow one another with no FILLER between them. A frame may start in
 either half of a core word.
 
 While ``CTRL.tx_enable`` is 0 no frame starts, NAC, AFC and replayed frames
-included, and the lanes end their burst within a few ``tx_clk`` cycles and
-drive 0. A frame already started is still queued, and queued words wait. When
-``tx_enable`` returns to 1 a new burst opens with the marker word and the
-queued words follow, so a frame can be split across two bursts.
+included, and the lanes end their burst within 4 ``tx_clk`` cycles after
+``reg_ack`` rises and drive 0. A frame already started is still queued, and
+queued words wait. When ``tx_enable`` returns to 1 a new burst opens with the
+marker word and the queued words follow, so a frame can be split across two
+bursts.
 
 Transport compare
 =================
@@ -586,7 +596,8 @@ counted in the global counters, but leaves the entry unchanged.
 
 The compare waits for both the expected segment and the received frame, so a
 stalled expected stream fills the receive buffer and the credit stops the
-device.
+device. Segments are compared in stream order, so a segment that waits for a
+frame of its class holds back the segments behind it, of either class.
 
 Registers
 =========
@@ -624,7 +635,8 @@ ignore writes, as do writes to read-only registers unless stated.
      - RW
      - 0x00004000
      - Bits 15:0, replay timer length in core cycles, also the wait for
-       credit before an AFC with the request bit
+       credit before an AFC with the request bit. A count at or above a newly
+       written value expires in the next cycle. Write a value of at least 1.
    * - 0x0010
      - ``TX_CREDIT_INIT0``
      - RW
@@ -880,8 +892,9 @@ Each source gives at most one event per cycle.
   but not logged.
 * Link transmit logs ``NAC_SENT`` when it starts a NAC frame and
   ``REPLAY_START`` when it starts the first frame of a class's replay,
-  whatever started the replay. A timer that expires logs ``REPLAY_TIMEOUT``
-  in the first cycle in which neither of the others is logged.
+  whatever started the replay. A replay timer that expires logs
+  ``REPLAY_TIMEOUT`` in the first cycle in which neither of the others is
+  logged.
 * The compare logs at most one event per segment, ``UNKNOWN_CPORT`` ahead of
   ``MISMATCH``.
 
