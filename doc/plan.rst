@@ -590,8 +590,12 @@ neighbours by up to 40 ps to ease their 50 ps input hold.
 Each rx tree stays within its lane's strip and each is kept under 120 ps of
 insertion, because the RMMI receive hold window at the pin is 200 ps. The tx
 tree stays within the transmit strip. The insertion and skew limits apply to
-each of the six functional clocks. In ``shift`` the one clock reaches all six
-trees, and hold between them is met by lockup latches.
+every clock: to each of the six functional clocks on its own tree, and to
+``scan_clk`` in ``shift`` over all of its sinks on the six trees, since the one
+clock reaches them all, the rx and tx trees through the clock muxes' test
+inputs. Each mux takes ``scan_clk`` from a ``core_clk`` tree net high enough up
+its branch that its tree arrives within the ``core_clk`` tree's window. Hold
+between the trees is met by lockup latches.
 
 Clock gating and scan
 ---------------------
@@ -1074,8 +1078,9 @@ the runs table.
 Clock insertion and skew
 ------------------------
 
-The limits are 350 ps of insertion and 80 ps of skew for every functional
-clock, measured at every sink, macros included.
+The limits are 350 ps of insertion and 80 ps of skew for every clock,
+measured at every sink, macros included: for each functional clock on its own
+tree, and for ``scan_clk`` in ``shift`` over all sinks of the six trees.
 
 .. list-table::
    :header-rows: 1
@@ -1582,8 +1587,10 @@ when the script fails on it and names the fault.
      - Bit-to-bit skew (300 ps) and delay (833 ps) of the six Gray buses at
        the slow corner, written as the Gray-bus skew table
    * - ``clock-tree``
-     - Insertion (350 ps) and skew (80 ps) of each functional clock at every
-       sink, macros included. It refuses a database without a clock tree.
+     - Insertion (350 ps) and skew (80 ps) of every clock at every sink, macros
+       included: each functional clock in ``func``, and ``scan_clk`` in
+       ``shift`` on each tree and over all six trees. It refuses a database
+       without a clock tree.
    * - ``slvt-share``
      - SLVT cells at most 35% of the standard cells
    * - ``utilization-l``

@@ -106,15 +106,32 @@ gray-bus-doc:
 	python3 scripts/gray_bus_doc.py --run "$(CHECKS_RUN)" --database $(CHECKS_ODB) --spef "$(CHECKS_SPEF)" \
 	  --tables $(CHECKS_OUT)/gray-skew --out doc/gray_bus.rst
 
-# Clock insertion and skew at each corner, and scan_clk on each tree in the shift mode. The check
-# must refuse the placed database, which has no tree, and fail a tree database in which one lane 0
-# leaf is delayed.
+# Clock insertion and skew at each corner: each functional clock in the func mode, and scan_clk on
+# each tree and over all trees in the shift mode. The check must refuse the placed database, which
+# has no tree, and fail a tree database in which one lane 0 leaf is delayed, in both modes.
+# CLOCK_TREE_MISSES names the modes whose miss is listed for the layout under check (release 1.1:
+# shift, whose scan_clk misses both limits). Those sessions must fail as listed, and a pass there
+# fails the target, since the listing would no longer be true.
+CLOCK_TREE_MISSES ?=
 CHECKS_TREE_ODB ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.odb $(CHECKS_RESULTS)/5_route.odb \
                      $(CHECKS_RESULTS)/5_1_grt.odb $(CHECKS_RESULTS)/4_cts.odb))
 CHECKS_TREE_SPEF ?= $(if $(CHECKS_TREE_ODB),$(wildcard $(basename $(CHECKS_TREE_ODB)).spef))
 
 clock-tree:
-	$(call corner_sessions,clock-tree,scripts/clock_tree.tcl,func shift,$(CHECKS_ODB),$(CHECKS_SPEF))
+	$(call corner_sessions,clock-tree,scripts/clock_tree.tcl,$(filter-out $(CLOCK_TREE_MISSES),func shift),$(CHECKS_ODB),$(CHECKS_SPEF))
+	@for mode in $(CLOCK_TREE_MISSES); do for corner in $(CHECKS_CORNERS); do \
+	  log=$(CHECKS_OUT)/clock-tree/$${mode}_$${corner}.log; status=0; \
+	  libs="$(CHECKS_LIBS)"; [ $$corner = fast ] && libs="$(CHECKS_FAST_LIBS)"; \
+	  sdc="$(CHECKS_SDC)"; [ $$mode = shift ] && sdc="$(CHECKS_SHIFT_SDC)"; \
+	  echo "clock-tree: $$mode mode, $$corner corner, a listed miss, log in $$log"; \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" MODE_NAME=$$mode MODE_SDC="$$sdc" CHECK_ODB=$(CHECKS_ODB) \
+	    CHECK_SPEF="$(CHECKS_SPEF)" CHECK_OUT=$(CHECKS_OUT)/clock-tree $(CHECKS_OPENROAD) scripts/clock_tree.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -vE '^\[(INFO|WARNING)|^(read_|source |Found [0-9]+ )' $$log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^clock-tree: FAIL at the $$corner corner" $$log; then \
+	    echo "clock-tree: $$mode mode at the $$corner corner did not fail as listed (exit $$status)"; exit 1; fi; \
+	  echo "clock-tree: $$mode mode at the $$corner corner misses its limits, a listed miss"; \
+	done; done
 
 clock-tree-bad:
 	@mkdir -p $(CHECKS_OUT)/clock-tree-bad
@@ -124,6 +141,8 @@ ifneq ($(CHECKS_TREE_ODB),)
 	TREE_ODB=$(CHECKS_TREE_ODB) BAD_ODB=$(CHECKS_OUT)/clock-tree-bad/bad.odb $(CHECKS_OPENROAD) tests/cases/clock_tree_bad.tcl
 	$(call expect_failure,clock-tree-bad,$(call checks_timing,slow,func,$(CHECKS_OUT)/clock-tree-bad/bad.odb,$(CHECKS_TREE_SPEF)) \
 	  CHECK_OUT=$(CHECKS_OUT)/clock-tree-bad $(CHECKS_OPENROAD) scripts/clock_tree.tcl,$(CHECKS_OUT)/clock-tree-bad/leaf.log,^rx_clk0 .* FAIL$$)
+	$(call expect_failure,clock-tree-bad,$(call checks_timing,slow,shift,$(CHECKS_OUT)/clock-tree-bad/bad.odb,$(CHECKS_TREE_SPEF)) \
+	  CHECK_OUT=$(CHECKS_OUT)/clock-tree-bad $(CHECKS_OPENROAD) scripts/clock_tree.tcl,$(CHECKS_OUT)/clock-tree-bad/leaf_shift.log,^all trees .* FAIL$$)
 else
 	@echo "clock-tree-bad: no clock tree database yet, so the delayed leaf is not tried"
 endif

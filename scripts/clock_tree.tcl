@@ -13,9 +13,9 @@ if {!$clock_tree_built} {
   exit 1
 }
 
-# In func each tree carries its own clock and is held to the limits. In shift scan_clk reaches all
-# six trees through the clock muxes, and is reported without a limit, because the limits bind the
-# functional clocks and hold between the trees is met by lockup latches.
+# Every clock is held to the limits. In func each tree carries its own clock. In shift scan_clk
+# reaches all six trees, the rx and tx trees through the clock muxes, and is held to them over all
+# of its sinks: its latest insertion and its spread from the earliest sink to the latest.
 if {$mode eq "func"} {
   set clocks $trees
 } else {
@@ -203,9 +203,7 @@ foreach tree $trees {
   lappend all_leaves {*}$leaf_insertions
   set maximum [lindex $latest 0]
   set skew [expr {$maximum - [lindex $earliest 0]}]
-  if {$mode eq "shift"} {
-    set result reported
-  } elseif {$maximum <= $insertion_limit && $skew <= $skew_limit} {
+  if {$maximum <= $insertion_limit && $skew <= $skew_limit} {
     set result pass
   } else {
     set result FAIL
@@ -230,11 +228,18 @@ foreach tree $trees {
 }
 close $sink_file
 
-# Add the spread across all six trees, which only the shift clock has
+# In shift, scan_clk over all of its sinks on the six trees: its insertion and skew
 if {$mode eq "shift"} {
   set all_leaves [lsort -real $all_leaves]
-  lappend rows [list "all trees" [llength $all_leaves] "" "" [lindex $all_leaves 0] [lindex $all_leaves end] \
-    [expr {[lindex $all_leaves end] - [lindex $all_leaves 0]}] reported]
+  set low [lindex $all_leaves 0]
+  set high [lindex $all_leaves end]
+  if {$high <= $insertion_limit && $high - $low <= $skew_limit} {
+    set result pass
+  } else {
+    set result FAIL
+    incr misses
+  }
+  lappend rows [list "all trees" [llength $all_leaves] "" "" $low $high [expr {$high - $low}] $result]
 }
 
 # Print and write the table
@@ -252,7 +257,7 @@ foreach row $rows {
   lassign $row tree count gated_count macro_count low high skew result
   puts [format "%-9s %6d %6s %6s %9.1f %9.1f %9.1f  %s" $tree $count $gated_count $macro_count $low $high $skew $result]
   set clock_name [expr {$mode eq "func" ? $tree : "scan_clk"}]
-  set limits [expr {$mode eq "func" ? [format "%.0f,%.0f" $insertion_limit $skew_limit] : "none,none"}]
+  set limits [format "%.0f,%.0f" $insertion_limit $skew_limit]
   puts $table_file [format "%s,%s,%s,%s,%d,%s,%s,%.1f,%.1f,%.1f,%s,%s,%s" $mode $corner $clock_name $tree $count \
     $gated_count $macro_count $low $high $skew $limits $parasitics $result]
 }
@@ -260,17 +265,23 @@ close $table_file
 if {$mode eq "func"} {
   puts "Limits: insertion $insertion_limit ps, skew $skew_limit ps, over register, latch and macro clock pins"
 } else {
-  puts "No limit: the limits bind the six functional clocks, and hold between the trees in shift is met by lockup latches"
+  puts "Limits: insertion $insertion_limit ps, skew $skew_limit ps, over register, latch and macro clock pins,\
+    on each tree and over all trees"
 }
 puts "Clock-gate inputs are listed above and in the sink table, not counted in the skew"
 puts "clock-tree: every sink in $::env(CHECK_OUT)/clock_tree_sinks_${mode}_$corner.csv"
 
 if {$misses} {
-  puts "clock-tree: FAIL at the $corner corner, $misses of [llength $rows] clocks miss their limits"
+  if {$mode eq "func"} {
+    puts "clock-tree: FAIL at the $corner corner, $misses of [llength $rows] clocks miss their limits"
+  } else {
+    puts "clock-tree: FAIL at the $corner corner, scan_clk misses its limits on $misses of [llength $rows] rows\
+      (six trees and all trees)"
+  }
   exit 1
 }
 if {$mode eq "func"} {
   puts "clock-tree: pass at the $corner corner, all [llength $rows] clocks within limits"
 } else {
-  puts "clock-tree: scan_clk reported at the $corner corner on all [llength $trees] trees"
+  puts "clock-tree: pass at the $corner corner, scan_clk within limits on all [llength $trees] trees and over all trees"
 }
