@@ -20,8 +20,9 @@ help:
 	@echo "make model     Murphi models of the link protocol and the replay pipeline"
 	@echo "make check     the CI test: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts,"
-	@echo "               for release 1.1 and then for the ECO of release 1.2"
-	@echo "make eco       the ECO of release 1.2 on release 1.1's routed database (eco/eco.mk)"
+	@echo "               for release 1.1 and then for the ECO of release 1.3"
+	@echo "make eco       the ECO of release 1.3 on release 1.1's routed database (eco/eco.mk): the functional"
+	@echo "               change of release 1.2 and the shift clock balance"
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 # lint
@@ -61,9 +62,10 @@ model:
 -include eco/eco.mk
 
 # Sign-off of the routed block, then the project's own checks on it and on their bad inputs, then
-# the same for the ECO of release 1.2 on that block (eco/eco.mk). SIGNOFF OPEN, with every miss in
-# signoff/pending, lets the own checks run; FAIL stops here. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and --release applies the release bars.
+# the same for the ECO of release 1.3 on that block (eco/eco.mk). SIGNOFF OPEN, with every miss in
+# signoff/pending, lets the own checks run; FAIL stops here. Release 1.1's scan_clk misses its
+# insertion and skew limits in shift, a listed miss there (CLOCK_TREE_MISSES, scripts/checks.mk).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_OUT   = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 
@@ -73,7 +75,8 @@ signoff: gds views
 	$(MAKE) --no-print-directory eco-gds eco-views > $(BUILD)/eco_build.log 2>&1 & eco_build=$$!; \
 	  signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
 	  status=$${PIPESTATUS[0]}; grep -qE "^SIGNOFF (PASS|OPEN)" $(BUILD)/signoff.log || status=1; \
-	  [ $$status -ne 0 ] || $(MAKE) -k --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff || status=1; \
+	  [ $$status -ne 0 ] || $(MAKE) -k --no-print-directory own-checks own-checks-bad CHECKS_OUT=$(BUILD)/checks_signoff \
+	    CLOCK_TREE_MISSES=shift || status=1; \
 	  wait $$eco_build || { tail -20 $(BUILD)/eco_build.log; echo "signoff: the ECO's build failed"; status=1; }; \
 	  grep -E "^SIGNOFF" $(BUILD)/signoff.log; exit $$status
 	$(MAKE) --no-print-directory eco-signoff

@@ -1,4 +1,5 @@
-# Functional ECO on release 1.1's routed database
+# ECO of release 1.3 on release 1.1's routed database: the functional change of RX_FRAMES_BAD and
+# the shift clock balance
 
 # The change, its registers and its sign-off. The patch applies to a copy of the frozen RTL, the
 # frozen design keeps its own files, and make still rebuilds release 1.1 from them.
@@ -15,9 +16,9 @@ ECO_LOGS    = $(ECO_WORK)/logs/asap7/$(DESIGN)/base
 ECO_STAMPS  = $(ECO_WORK)/stamps
 ECO_RTL     = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 ECO_START   = $(FLOW_RESULTS)/6_final.odb
-ECO_SCRIPTS = eco/functional_eco.py $(ECO_REGISTERS)
+ECO_SCRIPTS = eco/functional_eco.py eco/scan_clock.py $(ECO_REGISTERS)
 
-.PHONY: eco-rtl eco-synth eco eco-gds eco-views eco-views-commit eco-signoff eco-checks eco-layout-picture \
+.PHONY: eco-rtl eco-synth eco eco-gds eco-views eco-views-commit eco-shift-table eco-signoff eco-checks eco-layout-picture \
         eco-frozen-except eco-plan
 
 eco-rtl: $(ECO_DIR)/design.json
@@ -64,12 +65,41 @@ ECO_REROUTE    = all
 $(ECO_START): $(FLOW_RESULTS)/6_final.gds
 	@test -s $@
 
-$(ECO_STAMPS)/eco.sum: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) FORCE
-	$(call content_stamp,$(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_PREFIX) $(ECO_HOLD_FLOOR) $(ECO_REROUTE))
+# The shift clock balance goes in with the change. scan_clk reaches the rx and tx trees through the
+# clock muxes' B1 inputs, which the tree builder hung on core_clk leaf nets, so that in shift those
+# trees arrived a whole core_clk insertion late. The plan (eco/scan_clock_plan.tcl), made on release
+# 1.1's extracted layout in shift at SS, picks for each mux a core_clk tree net higher up its branch,
+# and the ECO feeds B1 from a new buffer on it (eco/scan_clock.py), routed with the change.
+ECO_SCAN_PLAN   = $(ECO_WORK)/scan_clock_plan.txt
+# The buffer is the tree's BUFx12f in SLVT: on the clock tree database of release 1.1, with wires
+# estimated, its LVT twin left lane 0's tree 0.1 ps after the core_clk tree's latest sink, and the
+# SLVT one 6 ps before it. Muxes that take the same net beside the same load share one buffer, so
+# that the root net, which drives half the core_clk sinks, carries two more inputs and not five.
+ECO_SCAN_BUFFER = BUFx12f_ASAP7_75t_SL
+ECO_START_SPEF  = $(FLOW_RESULTS)/6_final.spef
+
+$(ECO_STAMPS)/scan_clock_plan.sum: $(ECO_START) FORCE
+	$(call content_stamp,$(ECO_START) $(ECO_START_SPEF) eco/scan_clock_plan.tcl $(SHIFT_SDC),$(ECO_SCAN_BUFFER))
+
+$(ECO_SCAN_PLAN): $(ECO_STAMPS)/scan_clock_plan.sum
+	@mkdir -p $(ECO_LOGS)
+	PLAN_LIBS="$(SLOW_LIBS)" PLAN_ODB=$(ECO_START) PLAN_SPEF=$(ECO_START_SPEF) PLAN_SDC="$(SHIFT_SDC)" \
+	  PLAN_BUFFER=$(ECO_SCAN_BUFFER) PLAN_OUT=$@.new $(FLOW_OPENROAD) eco/scan_clock_plan.tcl > $(ECO_LOGS)/5_0_scan_clock_plan.log 2>&1 || \
+	  { grep -E "^(Error|plan: FAIL)" $(ECO_LOGS)/5_0_scan_clock_plan.log; tail -5 $(ECO_LOGS)/5_0_scan_clock_plan.log; exit 1; }
+	@grep -E "^plan: (predicted|.* takes)" $(ECO_LOGS)/5_0_scan_clock_plan.log
+	mv $@.new $@
+
+$(ECO_STAMPS)/eco.sum: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCAN_PLAN) FORCE
+	$(call content_stamp,$(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_SCAN_PLAN) $(ECO_SCRIPTS) $(FUNC_SDC),$(ECO_PREFIX) $(ECO_HOLD_FLOOR) $(ECO_REROUTE) $(ECO_THREADS))
+
+# The ECO's session runs on 14 threads, a fixed count, so that two builds give the same database.
+# In make signoff it starts beside release 1.1's sign-off, which ends within its first half hour.
+ECO_THREADS = 14
 
 ECO_ENV = ECO_START_ODB=$(ECO_START) ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_REGISTERS=$(ECO_REGISTERS) \
-          ECO_PREFIX=$(ECO_PREFIX) ECO_LISTS=$(ECO_WORK)/changes ECO_THREADS=$(ROUTE_THREADS) \
-          ECO_HOLD_LIBS="$(FAST_LIBS)" ECO_SDC="$(FUNC_SDC)" ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REROUTE=$(ECO_REROUTE)
+          ECO_PREFIX=$(ECO_PREFIX) ECO_LISTS=$(ECO_WORK)/changes ECO_THREADS=$(ECO_THREADS) \
+          ECO_HOLD_LIBS="$(FAST_LIBS)" ECO_SDC="$(FUNC_SDC)" ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_REROUTE=$(ECO_REROUTE) \
+          ECO_SCAN_CLOCK_PLAN=$(ECO_SCAN_PLAN)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	@mkdir -p $(ECO_LOGS)
@@ -100,18 +130,27 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final.sum
 	@grep -E "^eco: " $(ECO_LOGS)/6_report.log
 	$(call stage_report,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,eco_final)
 
-# Views of release 1.2, from the ECO's database, and their copies under release 1.2's names
-ECO_VIEWS = $(ECO_WORK)/views
+# Views of release 1.3, from the ECO's database, and their copies under release 1.3's names
+ECO_VIEWS   = $(ECO_WORK)/views
+ECO_RELEASE = 1.3
 
 eco-views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) -o $(ECO_RESULTS)/6_final.gds
 
 eco-views-commit:
 	cd $(ECO_VIEWS) && md5sum --check --quiet $(DESIGN).md5
-	cp $(ECO_VIEWS)/$(DESIGN).lef views/$(DESIGN)_1.2.lef
-	for corner in $(VIEWS_CORNERS); do cp $(ECO_VIEWS)/$(DESIGN)_$$corner.lib views/$(DESIGN)_1.2_$$corner.lib; done
-	@if cmp -s views/$(DESIGN).lef views/$(DESIGN)_1.2.lef; then echo "eco-views-commit: release 1.2's LEF equals release 1.1's"; \
-	  else diff views/$(DESIGN).lef views/$(DESIGN)_1.2.lef | head -20; echo "eco-views-commit: release 1.2's LEF differs from release 1.1's"; fi
+	cp $(ECO_VIEWS)/$(DESIGN).lef views/$(DESIGN)_$(ECO_RELEASE).lef
+	for corner in $(VIEWS_CORNERS); do cp $(ECO_VIEWS)/$(DESIGN)_$$corner.lib views/$(DESIGN)_$(ECO_RELEASE)_$$corner.lib; done
+	@if cmp -s views/$(DESIGN).lef views/$(DESIGN)_$(ECO_RELEASE).lef; then echo "eco-views-commit: release $(ECO_RELEASE)'s LEF equals release 1.1's"; \
+	  else diff views/$(DESIGN).lef views/$(DESIGN)_$(ECO_RELEASE).lef | head -20; echo "eco-views-commit: release $(ECO_RELEASE)'s LEF differs from release 1.1's"; fi
+
+# scan_clk's insertion table in the integration notes, from the views' shift sessions of one build,
+# naming its run (VIEWS_RUN)
+eco-shift-table:
+	@[ -n "$(VIEWS_RUN)" ] || { echo "eco-shift-table: name the run of the database, as in VIEWS_RUN=r21"; exit 1; }
+	cd $(ECO_VIEWS) && md5sum --check --quiet $(DESIGN).md5
+	python3 scripts/shift_insertion_table.py --run $(VIEWS_RUN) --release $(ECO_RELEASE) --document doc/integration.rst \
+	  --logs $(foreach corner,$(VIEWS_CORNERS),$(ECO_VIEWS)/logs/insertion_shift_$(corner).log)
 
 # Sign-off of the ECO, and beside it the own checks on its layout and on their bad inputs. The
 # floorplan, placement and scan stitching are release 1.1's, so those checks read them from its
@@ -141,4 +180,6 @@ eco-layout-picture:
 
 # Rewrite the [frozen] except list of the ECO's configuration from its lists of changed cells
 eco-frozen-except:
+	LEAVES_ODB=$(ECO_RESULTS)/5_route.odb LEAVES_LISTING=$(ECO_WORK)/changes/scan_clock.txt \
+	  LEAVES_OUT=$(ECO_WORK)/changes/scan_clock_leaves.txt $(FLOW_OPENROAD) eco/scan_clock_leaves.tcl | grep "^leaves:"
 	python3 eco/frozen_except.py --changes $(ECO_WORK)/changes --prefix $(ECO_PREFIX) --config $(ECO_CONFIG)

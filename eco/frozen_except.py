@@ -22,12 +22,29 @@ for name in ("added", "removed"):
 if not lists["added"]:
     sys.exit("frozen-except: the ECO added no cell")
 
+# The shift clock balance's buffers and the clock muxes whose test input they now drive
+scan_clock = changes / "scan_clock.txt"
+if not scan_clock.exists():
+    sys.exit(f"frozen-except: {scan_clock} is missing")
+scan_lines = [line.split() for line in scan_clock.read_text().splitlines() if line.strip()]
+scan_buffers = sorted({words[0] for words in scan_lines})
+# The frozen check prints the muxes' names without the database's escapes
+scan_muxes = [words[4].replace("\\", "") for words in scan_lines]
+leaves = changes / "scan_clock_leaves.txt"
+if not leaves.exists():
+    sys.exit(f"frozen-except: {leaves} is missing (eco/scan_clock_leaves.tcl)")
+scan_leaves = [line.strip() for line in leaves.read_text().splitlines() if line.strip()]
+
 # Group the names. The frozen check reads a new register as a change of the clock tree and a
 # removed gate as a change of the placement; new gates and fill it does not count as changes.
-new_registers = [name for name in lists["added"] if not name.startswith(args.prefix + "_")]
+new_registers = [name for name in lists["added"]
+                 if not name.startswith(args.prefix + "_") and name not in scan_buffers]
 groups = [
     ("new registers of the change, each on the leaf net of a core_clk flip-flop beside it", new_registers),
     ("gates of release 1.1 that fed only the changed registers' old data inputs, removed", lists["removed"]),
+    ("new clock buffers of the shift clock balance, each on a core_clk tree net above the leaves", scan_buffers),
+    ("clock muxes whose test input B1 moves from a core_clk leaf net to a shift clock balance buffer", scan_muxes),
+    ("leaf buffers left with only their balancing load, kept so that the nets above keep their load", scan_leaves),
 ]
 
 def quote(name):

@@ -352,6 +352,20 @@ def legalize():
             inst.setPlacementStatus("PLACED")
 
 
+# The shift clock balance (eco/scan_clock.py), when a plan is given: its buffers are placed beside
+# their tree nets' loads and legalized with the new gates
+scan_clock_plan = os.environ.get("ECO_SCAN_CLOCK_PLAN", "")
+scan_clock_listing = []
+if scan_clock_plan:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import scan_clock
+    scan_buffers, scan_nets, scan_clock_listing = scan_clock.apply(block, db, scan_clock_plan, "scan_clock_buffer", fail)
+    for inst in scan_buffers:
+        added.append(inst)
+        placed[inst.getName()] = inst
+    touched_nets.update(scan_nets)
+    print(f"eco: scan clock: {len(scan_buffers)} buffers added, {len(scan_nets)} clock nets to route again")
+
 legalize()
 
 # Clock each new register from the leaf net of the nearest flip-flop on the same clock port
@@ -609,6 +623,9 @@ with open(os.path.join(list_dir, "added.txt"), "w") as listing:
 with open(os.path.join(list_dir, "fill_removed.txt"), "w") as listing:
     for name, master in lost_fill:
         listing.write(f"{name} {master}\n")
+with open(os.path.join(list_dir, "scan_clock.txt"), "w") as listing:
+    for line in scan_clock_listing:
+        listing.write(f"{line}\n")
 with open(os.path.join(list_dir, "nets.txt"), "w") as listing:
     for name in sorted(touched_nets):
         listing.write(f"{name}\n")

@@ -55,6 +55,9 @@ views: $(VIEWS_GDS)
 	$(call views_session,model,FF,func,model_FF)
 	$(call views_session,sdc,SS,func,sdc_func)
 	$(call views_session,sdc,SS,shift,sdc_shift)
+	$(call views_session,insertion,SS,shift,insertion_shift_SS)
+	$(call views_session,insertion,TT,shift,insertion_shift_TT)
+	$(call views_session,insertion,FF,shift,insertion_shift_FF)
 	$(call views_session,check,,,check)
 	@missing=0; for file in $(VIEWS_FILES); do \
 	  if [ -s $$file ]; then printf "%12d  %s\n" $$(stat -c %s $$file) $$file; \

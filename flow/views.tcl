@@ -1,14 +1,14 @@
 # Hand-off views
 
 set step $::env(VIEWS_STEP)
-if {$step ni {layout model sdc check}} {
-  error "views: VIEWS_STEP must be layout, model, sdc or check, not $step"
+if {$step ni {layout model sdc insertion check}} {
+  error "views: VIEWS_STEP must be layout, model, sdc, insertion or check, not $step"
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(VIEWS_OUT)
 
 # Read the libraries of one corner for the timing views, then the routed database
-if {$step in {model sdc}} {
+if {$step in {model sdc insertion}} {
   source $platform/liberty_suppressions.tcl
   foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
@@ -424,7 +424,7 @@ if {$step eq "check"} {
 
 # Leave out the port drive and load of the constraints when the timing model is written. The
 # model would otherwise carry the clock port's driving cell in every arc, about 25 ps.
-if {$step eq "model"} {
+if {$step in {model insertion}} {
   proc set_driving_cell {args} {
     puts "views: set_driving_cell left out of the model"
   }
@@ -479,6 +479,27 @@ if {$step eq "model"} {
     puts "views: insertion $name $corner mean [format %.1f [mean_clock_arrival $name]]"
   }
   report_clock_latency -digits 1
+}
+
+# Report the insertion of each clock of one mode at one corner from its pin, with no driving cell,
+# as the timing model would see it: the mean register arrival, and the earliest and latest arrival
+# at a register or macro clock pin. The shift mode has no timing model, so this gives scan_clk's.
+if {$step eq "insertion"} {
+  set corner $::env(VIEWS_CORNER)
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+    if {![llength $late]} {
+      error "views: $name reaches no register clock pin"
+    }
+    puts [format "views: insertion %s %s %s mean %.1f earliest %.1f latest %.1f sinks %d" $::env(MODE_NAME) $name \
+      $corner [mean_clock_arrival $name] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $late]]
+  }
 }
 
 # Write the constraints of one mode

@@ -109,24 +109,24 @@ plusargs = ["+test=buffer_rows", "+test=replay_hold", "+test=lane_skew", "+test=
             "+test=lane_skew +skew=19", "+test=log_order", "+test=log_reset", "+test=aligned_late",
             "+test=bad_same_cycle"]
 
-# release 1.2's views, copied into views/ from one build of make eco-views
+# release 1.3's views, copied into views/ from one build of make eco-views
 [[rebuilt]]
-committed = "views/shumen_ule_1.2.lef"
+committed = "views/shumen_ule_1.3.lef"
 built = "$work/views/shumen_ule.lef"
 
 [[rebuilt]]
-committed = "views/shumen_ule_1.2_SS.lib"
+committed = "views/shumen_ule_1.3_SS.lib"
 built = "$work/views/shumen_ule_SS.lib"
 
 [[rebuilt]]
-committed = "views/shumen_ule_1.2_TT.lib"
+committed = "views/shumen_ule_1.3_TT.lib"
 built = "$work/views/shumen_ule_TT.lib"
 
 [[rebuilt]]
-committed = "views/shumen_ule_1.2_FF.lib"
+committed = "views/shumen_ule_1.3_FF.lib"
 built = "$work/views/shumen_ule_FF.lib"
 
-# release 1.1's layout, of which the ECO changes only the counter's logic
+# release 1.1's layout, of which the ECO changes only the counter's logic and the clock muxes' test inputs
 [frozen]
 start = "$base/results/asap7/shumen_ule/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -162,7 +162,7 @@ except = [
   "_79689_", "place4409", "_79597_", "_79699_",
   "_79698_", "_79697_", "place4627", "_79595_",
 ]
-reason = "functional ECO of RX_FRAMES_BAD on release 1.1's routed database"
+reason = "functional ECO of RX_FRAMES_BAD and the shift clock balance on release 1.1's routed database"
 
 # The ECO's own bounds, set from its size as estimated on release 1.1's database before the run
 # (make eco-plan): 334 cone gates and 3 registers to add, with at most one delay cell for each of
@@ -173,9 +173,12 @@ reason = "functional ECO of RX_FRAMES_BAD on release 1.1's routed database"
 # net that the change did not touch, so the stage routes every signal net again on the kept global
 # route, and clock nets keep their wires: 51,716 signal nets at most (make eco-plan), the bound
 # set here.
+# The shift clock balance (eco/scan_clock_plan.tcl, eco/scan_clock.py) adds at most one buffer for
+# each of the five clock muxes and routes again at most its five new nets, five tree nets that take
+# a buffer and five leaf nets that lose a mux: 5 cells and 15 nets on top of the bounds above.
 [[goal]]
 figure = "cells_added"
-max = 372
+max = 377
 
 [[goal]]
 figure = "cells_removed"
@@ -191,4 +194,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51716
+max = 51731
