@@ -161,6 +161,13 @@ except = [
   "_79693_", "_79690_", "_79696_", "_79695_",
   "_79689_", "place4409", "_79597_", "_79699_",
   "_79698_", "_79697_", "place4627", "_79595_",
+  # new clock buffers of the shift clock balance, each on a core_clk tree net above the leaves
+  "scan_clock_buffer_1", "scan_clock_buffer_2", "scan_clock_buffer_3",
+  # clock muxes whose test input B1 moves from a core_clk leaf net to a shift clock balance buffer
+  "g_rx_reset[3].u_rx_clock_mux.u_mux", "g_rx_reset[0].u_rx_clock_mux.u_mux", "g_rx_reset[1].u_rx_clock_mux.u_mux", "g_rx_reset[2].u_rx_clock_mux.u_mux",
+  "u_tx_clock_mux.u_mux",
+  # leaf buffers left with only their balancing load, kept so that the nets above keep their load
+  "clkbuf_leaf_6_core_clk", "clkbuf_leaf_87_core_clk",
 ]
 reason = "functional ECO of RX_FRAMES_BAD and the shift clock balance on release 1.1's routed database"
 
