@@ -1298,6 +1298,17 @@ flip-flop. The new registers are left off the scan chains, because stitching
 them in would change three chains and the tester's patterns. The sizes of the
 change and its figures are in the run record of release 1.2.
 
+Release 1.3 carries this change and the shift clock balance, made in the same
+ECO session on release 1.1's routed database. A plan on release 1.1's extracted
+layout, in ``shift`` at SS, picks for each clock mux the ``core_clk`` tree net
+on its own branch from which its tree arrives within the ``core_clk`` tree's
+window (Clock trees). The mux's B1 input then takes that net through a new
+SLVT BUFx12f beside the net's load on the branch, one buffer for the muxes that
+share a net and a load. The port's own net is never taken, because a load
+there would delay the whole ``core_clk`` tree in ``func`` too. A leaf buffer
+whose only sink was a mux keeps its place and its balancing load, so that the
+net above it keeps its load. The new nets are routed with the rest.
+
 Unit interfaces
 ===============
 

@@ -2,8 +2,78 @@
 Shumen-ULE release notes
 ============================
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's functional change and a shift clock balance, made together as one ECO
+on release 1.1's routed database. For the chip it changes two things: ``RX_FRAMES_BAD`` counts
+every bad frame, as in release 1.2, and ``scan_clk`` meets the insertion and skew limits of every
+clock in ``shift``, which releases 1.1 and 1.2 miss.
+
+Release 1.3 is signed off, with one ECO target of its own missed (see Open in release 1.3). Its layout comes from run r21: release 1.1 built again by ``make gds
+THREADS=8`` (databases equal to r15's to r20's), then the ECO by ``make eco-views``, judged by
+``make eco-signoff``, which ended ``SIGNOFF PASS shumen_ule_bad_count: 30 passed; not applicable: antenna, levels, faults, record`` (``runs/r21_scan_clock.rst``,
+``runs/excerpts/r21.txt``). At SS ``scan_clk`` spans 249.9 to 307.7 ps over its 12,263 sinks in
+``shift``, within the ``core_clk`` tree's window, against 241.6 to 407.2 ps on release 1.1.
+
+Changes from release 1.2
+------------------------
+
+* The clock-tree check holds ``scan_clk`` in ``shift`` to the limits of every clock, 350 ps of
+  insertion and 80 ps of skew, on each tree and over all of its sinks. Releases 1.1 and 1.2 miss
+  both: at SS ``scan_clk`` spans 241.6 to 407.2 ps over its 12,260 sinks on release 1.1, since
+  the tree builder hung each clock mux's test input B1 on a ``core_clk`` leaf net, so that each
+  rx and tx tree began a whole ``core_clk`` insertion after the pin.
+* The shift clock balance feeds each mux's B1 from a new SLVT BUFx12f on a net higher up its
+  branch of the ``core_clk`` tree (``eco/scan_clock_plan.tcl``, ``eco/scan_clock.py``): the four
+  rx muxes from the root net, beside the two level-1 buffers, and the tx mux from a level-1 net.
+  Three buffers serve the five muxes. Two leaf buffers whose only sink was a mux keep their place
+  and their balancing load, so that the nets above them keep their load.
+* The functional change is release 1.2's, made in the same ECO session: the same cones, registers
+  and removed gates, every signal net routed again, and the same setup repair in the final stage.
+* In ``shift`` the ECO's constraints add a hold false path to the D inputs of the 24
+  synchronizer first stages (``constraints/sync_shift.sdc``). These scan flip-flops take SI while
+  scan_en is 1, so D is never captured, and with the rx and tx trees now arriving with
+  ``core_clk``'s the crossings into them read as hold misses of up to 13.8 ps at FF.
+* Release 1.3's views are committed as ``views/shumen_ule_1.3*``. The integration notes give
+  ``scan_clk``'s insertion at the ``core_clk`` pin in ``shift``.
+
+What has been judged
+--------------------
+
+* ``signoff run signoff/shumen_ule_bad_count.toml --record`` on r21's layout, in ``make
+  eco-signoff``: ``SIGNOFF PASS shumen_ule_bad_count: 30 passed; not applicable: antenna, levels, faults, record``. Frozen judged the final database against release 1.1's,
+  with the three new registers, the 104 removed gates, the three balance buffers, the five muxes
+  and the two leaf buffers excepted. Its figures met the goals set before the run: 340 cells added (at most 377), 104 removed (at most 104), 1 resized (at most 1, the repair), none moved, 35,787 nets rerouted (at most 51,731).
+  The record rows of ``shumen_ule_bad_count`` in ``runs/signoff.csv`` are release 1.3's.
+* The own checks on the ECO's layout passed, and each failed on its bad input: Gray-bus skew and delay, clock insertion and skew of every clock at SS and FF (``scan_clk`` in ``shift`` included, and its bad input judged in ``shift`` too), SLVT share, utilization over the L, scan shift through all eight chains, four-state reset on the patched RTL and on the netlist, and the lane-skew and workload runs on the netlist.
+* Setup at SS: +28.0 ps in functional mode (release 1.1: +31.3 ps), +484.6 ps in shift mode (+480.9 ps). Hold at FF: +6.3 ps in both modes (+6.3 ps). Power 142.25 mW (142.18 mW), static IR drop 2.70% on VSS and 2.00% on VDD (equal to release 1.1's).
+* Release 1.3's LEF (``views/shumen_ule_1.3.lef``) equals release 1.1's. Its Liberty models
+  (``views/shumen_ule_1.3_SS.lib``, ``_TT``, ``_FF``) give an area of 15,762.7 um2 against
+  15,740.6 um2.
+* Not run for release 1.3: ``signoff run --release``, and ``make signoff`` from a clean checkout
+  of its commit, so no second build has shown that the ECO repeats byte for byte on 14 threads.
+
+Open in release 1.3
+-------------------
+
+* Func setup at SS is +28.0 ps, 3.3 ps below release 1.1's, against the 2 ps that the ECO may
+  lose (own row ``eco-setup-margin-release-1.3``). The balance's two loads on the root net delay
+  the half of the ``core_clk`` sinks below it by a few ps, which raises the mean arrival that the
+  stream budgets count from; the capture flip-flop of ``axis_exp_tdata[50]`` sits on the other
+  half. The final stage's setup repair has not been extended to that path.
+* The three registers of the functional change are off the scan chains. Stitching them in would
+  change three chains and the tester's patterns.
+* Release 1.1's open items stand, but for ``scan_clk``'s insertion and skew, which release 1.3
+  meets.
+
 Release 1.2
 ===========
+
+Release 1.2 is superseded by release 1.3, which carries its change. Its layout and views stand at
+tag ``v1.2`` (commit e8b7f98), whose ``make signoff`` builds them. It keeps release 1.1's clock
+trees, so ``scan_clk`` in ``shift`` misses the insertion and skew limits there as on release 1.1;
+its layout was not measured again.
 
 Release 1.2 is release 1.1 with one functional change, made as an ECO on release 1.1's routed
 database: ``RX_FRAMES_BAD`` counts every bad frame, also when the results of two bad frames fall

@@ -134,8 +134,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final.sum
 ECO_VIEWS   = $(ECO_WORK)/views
 ECO_RELEASE = 1.3
 
+# In shift the ECO's constraints add a hold false path to the synchronizers' first stages
+# (constraints/sync_shift.sdc), which the shift clock balance brought within reach
+ECO_SHIFT_SDC = $(SHIFT_SDC) constraints/sync_shift.sdc
+
 eco-views: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) -o $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views FLOW_WORK=$(ECO_WORK) SHIFT_SDC="$(ECO_SHIFT_SDC)" -o $(ECO_RESULTS)/6_final.gds
 
 eco-views-commit:
 	cd $(ECO_VIEWS) && md5sum --check --quiet $(DESIGN).md5
@@ -165,7 +169,7 @@ eco-signoff: eco-gds eco-views
 	    echo "eco-signoff: an own check failed, log in $(BUILD)/checks_$(ECO_NAME).log"; status=1; }; \
 	  grep -E "^SIGNOFF" $(BUILD)/signoff_$(ECO_NAME).log; exit $$status
 
-ECO_CHECKS = CHECKS_WORK=$(ECO_WORK) CHECKS_OUT=$(BUILD)/checks_$(ECO_NAME) \
+ECO_CHECKS = CHECKS_WORK=$(ECO_WORK) CHECKS_OUT=$(BUILD)/checks_$(ECO_NAME) CHECKS_SHIFT_SDC="$(ECO_SHIFT_SDC)" \
              CHECKS_FLOOR_ODB=$(FLOW_RESULTS)/2_floorplan.odb CHECKS_PLACED_ODB=$(FLOW_WORK)/placed.odb \
              CHECKS_LOGS=$(FLOW_LOGS) CHECKS_DESIGN=$(ECO_DIR)/design.json CHECKS_REG_PORT=$(ECO_DIR)/rtl/reg_port.sv
 

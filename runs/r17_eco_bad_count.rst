@@ -234,13 +234,10 @@ passed on the ECO's layout and failed on its bad input, and ``make signoff`` end
 ``signoff run signoff/shumen_ule_bad_count.toml --release`` on the same layout ended ``SIGNOFF
 PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
 
-The picture is r19's ECO database drawn as the README's picture is (the repair below changes no
-place or wire), with the 337 added cells
-marked in magenta (``make eco-layout-picture``). They lie in two dense clusters in the upper
-region, with a sparse chain of cells between them.
-
-.. image:: shumen_ule_bad_count.png
-   :width: 400
+The picture of r19's ECO database, with the 337 added cells marked in magenta (``make
+eco-layout-picture``), stands at tag ``v1.2``. They lie in two dense clusters in the upper region,
+with a sparse chain of cells between them. ``shumen_ule_bad_count.png`` now shows release 1.3's
+layout (``r21_scan_clock.rst``).
 
 
 Figures

@@ -247,6 +247,16 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - 50,016; release 1.2 337 added, 104 removed
      - 14,064 (release 1.1); release 1.2's Liberty area is 21.3 um2 above release 1.1's
+   * - r21
+     - release 1.1 rebuilt by make gds on a replacement machine, then the ECO of release 1.3 (release 1.2's change and the shift clock balance) on its final database, scripts of commit 410ce82
+     - GDS of both; sign-off of release 1.3 SIGNOFF PASS (record written); release 1.1's databases equal to r20's
+     - release 1.3 +28.0, extracted
+     - 0
+     - release 1.3 +22.5 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016; release 1.3 340 added, 104 removed
+     - release 1.3's Liberty area is 22.1 um2 above release 1.1's
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -275,4 +285,11 @@ setup at SS; a setup repair in the ECO's final stage (one delay cell to its LVT 
 passed sign-off of both and the release run of release 1.2, and its layout is release 1.2
 (``r17_eco_bad_count.rst``, ``excerpts/r20.txt``).
 
-Records: ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
+Run r21 built release 1.1 again on a replacement machine, with databases equal to r20's, and found
+that ``scan_clk`` in ``shift``, now judged by the clock-tree check like every other clock, misses
+350 ps of insertion and 80 ps of skew on it (241.6 to 407.2 ps at SS). The ECO of release 1.3
+makes release 1.2's change and a shift clock balance together: each clock mux takes ``scan_clk``
+from a ``core_clk`` tree net higher up its branch, and ``scan_clk`` then spans 249.9 to 307.7 ps
+(``r21_scan_clock.rst``, ``excerpts/r21.txt``).
+
+Records: ``r21_scan_clock.rst``, ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

@@ -20,16 +20,16 @@ shumen_ule_bad_count,bench_cycles,19297
 shumen_ule_bad_count,bench_nac_replay_ns,31.72
 shumen_ule_bad_count,bench_rx_mbyte_s,4665.7
 shumen_ule_bad_count,bench_tx_mbyte_s,4664.4
-shumen_ule_bad_count,cell_area_um2,8883.52
+shumen_ule_bad_count,cell_area_um2,8884.31
 shumen_ule_bad_count,core_area_um2,38529.7
 shumen_ule_bad_count,die_area_um2,38635.8
-shumen_ule_bad_count,excepted_endpoints,2268
-shumen_ule_bad_count,exceptions,31
-shumen_ule_bad_count,hold_slack_ns,0.006475
+shumen_ule_bad_count,excepted_endpoints,2292
+shumen_ule_bad_count,exceptions,32
+shumen_ule_bad_count,hold_slack_ns,0.006323
 shumen_ule_bad_count,max_delays_ns,0.833
 shumen_ule_bad_count,period_ns,0.8333
-shumen_ule_bad_count,power_mw,142.213
-shumen_ule_bad_count,setup_slack_ns,0.029617
+shumen_ule_bad_count,power_mw,142.25
+shumen_ule_bad_count,setup_slack_ns,0.028038
 shumen_ule_bad_count,synth_cells,50433
 shumen_ule_bad_count,timed_endpoints,51674
-shumen_ule_bad_count,wire_length_um,310720
+shumen_ule_bad_count,wire_length_um,310871

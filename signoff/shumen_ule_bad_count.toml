@@ -19,7 +19,7 @@ sdc = ["constraints/clocks_func.sdc", "constraints/resets.sdc", "constraints/rmm
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/clocks_shift.sdc", "constraints/resets.sdc", "constraints/scan.sdc", "constraints/ports_shift.sdc"]
+sdc = ["constraints/clocks_shift.sdc", "constraints/resets.sdc", "constraints/scan.sdc", "constraints/ports_shift.sdc", "constraints/sync_shift.sdc"]
 
 # port drive and load of the neighbouring logic
 [[timing.port]]
