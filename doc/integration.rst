@@ -25,7 +25,7 @@ release 1.2 does. ``scan_clk`` in ``shift`` meets the insertion and skew limits
 of every clock, since each clock mux now takes it from high enough up the
 ``core_clk`` tree that the rx and tx trees arrive within the ``core_clk``
 tree's window (see Clocks). Both are made by one ECO on release 1.1's layout,
-signed off as release 1.3 (see the release notes). Its views, built by ``make
+which passes sign-off as release 1.3 (see the release notes). Its views, built by ``make
 eco-views`` from run r21's ECO database, are committed under their own names:
 
 .. list-table::

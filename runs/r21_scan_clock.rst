@@ -154,7 +154,8 @@ tree near the middle of the L.
 Sign-off
 ========
 
-The first ``make eco-signoff`` failed slack on hold in ``shift`` at every corner::
+The first ``make eco-signoff`` failed slack on hold in ``shift`` at every corner (its own checks
+ran to the end beside it)::
 
     fail hold/shift/SS: -0.002517 ns (at least 0), u_tx_fifo.read_gray[0]$_SDFFE_PN0P_/QN to u_tx_fifo.u_read_sync.g_bit[0].u_sync.first_stage$_DFF_P_/D; 2 of 25461 endpoints miss, by 0.002538 ns in all
     fail hold/shift/TT: -0.00737 ns (at least 0), u_tx_fifo.read_gray[0]$_SDFFE_PN0P_/QN to u_tx_fifo.u_read_sync.g_bit[0].u_sync.first_stage$_DFF_P_/D; 2 of 25461 endpoints miss, by 0.01303 ns in all
@@ -168,7 +169,8 @@ are scan flip-flops (SDFHx1) whose SI is driven from the chain, all 24 of them, 
 SI and D is never captured; the scan-shift check shifts every chain through them. The ECO's
 ``shift`` mode therefore takes ``constraints/sync_shift.sdc``, a hold false path to those 24 D
 pins, with that reason. It is the ECO configuration's alone, so release 1.1's sign-off and record
-stand as they are. The run was stopped after slack, and sign-off ran again with ``--record``:
+stand as they are. That sign-off run was stopped after slack, and ``signoff run
+signoff/shumen_ule_bad_count.toml --record`` ran again by hand::
 
     PASS  slack        42 of 42 items passed, 192 s
     PASS  frozen       6 of 6 items passed, 218 s
