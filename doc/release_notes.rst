@@ -55,8 +55,10 @@ What has been judged
 * Release 1.3's LEF (``views/shumen_ule_1.3.lef``) equals release 1.1's. Its Liberty models
   (``views/shumen_ule_1.3_SS.lib``, ``_TT``, ``_FF``) give an area of 15,762.7 um2 against
   15,740.6 um2.
-* Not run for release 1.3: ``signoff run --release``, and ``make signoff`` from a clean checkout
-  of its commit, so no second build has shown that the ECO repeats byte for byte on 14 threads.
+* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on r21's layout at commit 4aaf232:
+  ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``, with
+  record judged against release 1.3's rows.
+* Not run for release 1.3: ``make signoff`` from a clean checkout of its commit, so no second build has shown that the ECO repeats byte for byte on 14 threads.
 
 Open in release 1.3
 -------------------

@@ -216,5 +216,9 @@ ECO may lose. The worst path is the stream input ``axis_exp_tdata[50]``, whose b
 the ``core_clk`` register nearest the mean arrival; its capture flip-flop is on the half of the
 tree under ``clkbuf_regs_0_core_clk``, which the balance's loads do not delay, while the mean
 moved later with the other half. A setup repair in the final stage, such as release 1.2's, was
-not tried in this run. Not run: ``make signoff`` from a clean checkout of the commit, and release
+not tried in this run.
+
+``signoff run signoff/shumen_ule_bad_count.toml --release`` on the same layout, at commit 4aaf232,
+ended ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``,
+with record judged against the rows that the ``--record`` run wrote. Not run: ``make signoff`` from a clean checkout of the commit, and release
 1.1's sign-off, whose layout is r20's byte for byte.

@@ -47,5 +47,9 @@ for corner in slow fast; do
   done
 done
 echo
+echo "## signoff run signoff/shumen_ule_bad_count.toml --release, at commit 4aaf232"
+need $B/signoff_release_13.log
+grep -E "^(PASS|FAIL|N/A|ERROR) |^figures:|^SIGNOFF" $B/signoff_release_13.log
+echo
 echo "## scan_clk insertion at the core_clk pin in shift, from the views' sessions (make eco-views)"
 cat $B/shumen_ule_bad_count/views/logs/insertion_shift_{SS,TT,FF}.log | grep -E "^views: insertion"

@@ -34,11 +34,11 @@ Release 1.3 is the current release: release 1.2's functional change and the shif
 | Routing, DRC, LVS | clean | 0 router violations, no drc marker beyond the rules that stock blocks break too, GDS traced whole | 0 router violations, no drc marker beyond the stock rules, GDS traced whole | signoff routing, drc, lvs |
 | ECO margins against release 1.1 | setup SS and hold FF within 2 ps or better, both modes | | **not met**: func setup at SS 3.3 ps worse (+28.0 ps, on `axis_exp_tdata[50]`); hold at FF equal (+6.3 ps), shift setup better | signoff slack |
 | ECO's frozen items and goals | pins, pin order, outline, clock tree, placement kept; goals from the plan | | kept; 340 cells added (goal at most 377), 104 removed (104), 1 resized (1), 0 moved, 35,787 nets rerouted (51,731) | signoff frozen, goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, record written (`signoff run --record`) | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r21.txt` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 30 checks passed, record written (`signoff run --record`); 31 passed with `--release` | `signoff run`, `runs/excerpts/r15_signoff.txt`, `runs/excerpts/r21.txt` |
 
 ## Status
 
-Release 1.3 passes sign-off, and is not tagged while one target of its own stays open (below): `signoff run signoff/shumen_ule_bad_count.toml --record` on run r21's layout, by hand after `make eco-signoff`, whose sign-off was stopped once its slack check failed on the hold miss below and whose own checks all passed and failed on each bad input, ended `SIGNOFF PASS shumen_ule_bad_count: 30 passed; not applicable: antenna, levels, faults, record` (record not applicable because that run wrote release 1.3's rows into `runs/signoff.csv`). It is release 1.2's functional change (`eco/bad_count.patch`: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle) and the shift clock balance, made as one ECO on release 1.1's routed database (`eco/`, `make eco`). The balance feeds each clock mux's test input from a `core_clk` tree net high enough up its branch that the rx and tx trees arrive within the `core_clk` tree's window in shift: `scan_clk` spans 249.9 to 307.7 ps over its 12,263 sinks at SS (57.8 ps) and 152.5 to 206.3 ps at FF, against 241.6 to 407.2 ps on release 1.1. In shift the ECO's constraints add a hold false path to the D inputs of the 24 synchronizer first stages, scan flip-flops whose D is never captured while scan_en is 1 (`constraints/sync_shift.sdc`). The ECO kept pins, pin order, outline, placement and the clock tree, but for the listed buffers, muxes and new registers, and its LEF equals release 1.1's.
+Release 1.3 passes sign-off, and is not tagged while one target of its own stays open (below): `signoff run signoff/shumen_ule_bad_count.toml --record` on run r21's layout, by hand after `make eco-signoff`, whose sign-off was stopped once its slack check failed on the hold miss below and whose own checks all passed and failed on each bad input, ended `SIGNOFF PASS shumen_ule_bad_count: 30 passed; not applicable: antenna, levels, faults, record` (record not applicable because that run wrote release 1.3's rows into `runs/signoff.csv`), and `signoff run signoff/shumen_ule_bad_count.toml --release` on the same layout at commit 4aaf232 ended `SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults`, with record judged against those rows. It is release 1.2's functional change (`eco/bad_count.patch`: `RX_FRAMES_BAD` counts both bad frames when the results of two fall in one core cycle) and the shift clock balance, made as one ECO on release 1.1's routed database (`eco/`, `make eco`). The balance feeds each clock mux's test input from a `core_clk` tree net high enough up its branch that the rx and tx trees arrive within the `core_clk` tree's window in shift: `scan_clk` spans 249.9 to 307.7 ps over its 12,263 sinks at SS (57.8 ps) and 152.5 to 206.3 ps at FF, against 241.6 to 407.2 ps on release 1.1. In shift the ECO's constraints add a hold false path to the D inputs of the 24 synchronizer first stages, scan flip-flops whose D is never captured while scan_en is 1 (`constraints/sync_shift.sdc`). The ECO kept pins, pin order, outline, placement and the clock tree, but for the listed buffers, muxes and new registers, and its LEF equals release 1.1's.
 
 Release 1.3 misses one target of its own: the ECO may lose at most 2 ps of func setup at SS against release 1.1, and it loses 3.3 ps (+28.0 ps against +31.3 ps, on the input path from `axis_exp_tdata[50]`). The balance's two new loads on the root net delay the half of the `core_clk` sinks below it by a few ps, which raises the mean register arrival that the stream budgets count from, while this path's capture flip-flop sits on the other half. The setup repair of the final stage (`eco/bad_count.swaps`) has not been extended to it. Not run for release 1.3: `make signoff` from a clean checkout of its commit.
 
