@@ -2,7 +2,7 @@
 #
 # Each line of $ECO_SWAPS names an instance and the master that it takes. A swap only changes the
 # threshold voltage of a cell: the new master must have the old one's size and pins, so the routed
-# wires stay as they are. Lines starting with # are comments.
+# wires stay as they are. A # starts a comment, on a line of its own or after a swap.
 source $::env(ECO_FLOW_FINAL_PRE)
 
 set ::eco_swap_file [open $::env(ECO_SWAPS)]
@@ -10,8 +10,8 @@ set ::eco_swap_lines [split [read $::eco_swap_file] \n]
 close $::eco_swap_file
 set ::eco_swaps 0
 foreach ::eco_line $::eco_swap_lines {
-  set ::eco_line [string trim $::eco_line]
-  if {$::eco_line eq "" || [string index $::eco_line 0] eq "#"} {
+  set ::eco_line [string trim [lindex [split $::eco_line #] 0]]
+  if {$::eco_line eq ""} {
     continue
   }
   if {[llength $::eco_line] != 2} {
