@@ -29,7 +29,7 @@ shumen_ule_bad_count,hold_slack_ns,0.006323
 shumen_ule_bad_count,max_delays_ns,0.833
 shumen_ule_bad_count,period_ns,0.8333
 shumen_ule_bad_count,power_mw,142.25
-shumen_ule_bad_count,setup_slack_ns,0.028038
+shumen_ule_bad_count,setup_slack_ns,0.031803
 shumen_ule_bad_count,synth_cells,50433
 shumen_ule_bad_count,timed_endpoints,51674
 shumen_ule_bad_count,wire_length_um,310871

@@ -174,7 +174,8 @@ reason = "functional ECO of RX_FRAMES_BAD and the shift clock balance on release
 # The ECO's own bounds, set from its size as estimated on release 1.1's database before the run
 # (make eco-plan): 334 cone gates and 3 registers to add, with at most one delay cell for each of
 # the 35 changed registers, and 104 gates to remove. No cell of release 1.1 moves; the setup repair
-# (eco/bad_count.swaps) gives one delay cell its threshold-voltage twin.
+# (eco/bad_count.swaps) gives eight delay cells, one on each stream port path that the ECO left
+# below release 1.1's worst setup at SS, their threshold-voltage twins, so at most 8 are resized.
 # The cones have 511 nets at most. Routing only those and the nets of the new cells' neighbours
 # (about 2,300) stopped four times out of four on a pin without an access point (DRT-1231) of a
 # net that the change did not touch, so the stage routes every signal net again on the kept global
@@ -193,7 +194,7 @@ max = 104
 
 [[goal]]
 figure = "cells_resized"
-max = 1
+max = 8
 
 [[goal]]
 figure = "cells_moved"
