@@ -1289,10 +1289,10 @@ a pin without an access point of a net that the change did not touch, so every
 signal net is routed again; the clock nets keep their wires, but for the leaf
 nets that gain a register. The fill then goes back, each fill cell under its
 own name where no new cell covers it, and nets that break the antenna rules
-get diodes and are routed again. Where the new wiring costs setup beyond the
-2 ps that the ECO may lose, the final stage gives listed cells a twin of equal
-size and pins and another threshold voltage, which changes no wire
-(``eco/bad_count.swaps``). Each new
+get diodes and are routed again. On each path that the ECO leaves below
+release 1.1's worst setup at SS, the final stage gives a listed delay cell a
+twin of equal size and pins and another threshold voltage, which changes no
+wire (``eco/bad_count.swaps``). Each new
 register takes its clock from the leaf net of the nearest ``core_clk``
 flip-flop. The new registers are left off the scan chains, because stitching
 them in would change three chains and the tester's patterns. The sizes of the

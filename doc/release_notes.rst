@@ -10,12 +10,14 @@ on release 1.1's routed database. For the chip it changes two things: ``RX_FRAME
 every bad frame, as in release 1.2, and ``scan_clk`` meets the insertion and skew limits of every
 clock in ``shift``, which releases 1.1 and 1.2 miss.
 
-Release 1.3 passes sign-off, with one ECO target of its own missed (see Open in release 1.3), and
-is not tagged. Its layout comes from run r21: release 1.1 built again by ``make gds
-THREADS=8`` (databases equal to r15's to r20's), then the ECO by ``make eco-views``, with the own
-checks of ``make eco-signoff`` and then ``signoff run --record``, which ended ``SIGNOFF PASS
-shumen_ule_bad_count: 30 passed; not applicable: antenna, levels, faults, record``
-(``runs/r21_scan_clock.rst``,
+Release 1.3 is signed off and tagged ``v1.3``. ``signoff run signoff/shumen_ule_bad_count.toml
+--release`` on its layout at commit 79eaab1 ended ``SIGNOFF PASS shumen_ule_bad_count: 31 passed;
+not applicable: antenna, levels, faults``, and its margins are within the 2 ps that the ECO may
+lose: func setup at SS +31.8 ps (release 1.1: +31.3 ps), hold at FF +6.3 ps in both modes (+6.3
+ps). Its layout comes from run r22, the ECO's final stage with the setup repair of commit
+71e3e02 on the routed ECO database of run r21, which built release 1.1 again by ``make gds
+THREADS=8`` (databases equal to r15's to r20's) and then the ECO by ``make eco``
+(``runs/r22_setup_repair.rst``, ``runs/excerpts/r22.txt``, ``runs/r21_scan_clock.rst``,
 ``runs/excerpts/r21.txt``). At SS ``scan_clk`` spans 249.9 to 307.7 ps over its 12,263 sinks in
 ``shift``, within the ``core_clk`` tree's window, against 241.6 to 407.2 ps on release 1.1.
 
@@ -33,7 +35,14 @@ Changes from release 1.2
   Three buffers serve the five muxes. Two leaf buffers whose only sink was a mux keep their place
   and their balancing load, so that the nets above them keep their load.
 * The functional change is release 1.2's, made in the same ECO session: the same cones, registers
-  and removed gates, every signal net routed again, and the same setup repair in the final stage.
+  and removed gates, and every signal net routed again.
+* The final stage's setup repair (``eco/bad_count.swaps``) gives the second HB4 delay cell on each
+  stream port path that the ECO left below release 1.1's worst setup at SS its LVT twin: eight
+  cells, release 1.2's ``hold5972`` among them, which keep size, pins and wires. The balance's
+  loads on the root net delay the half of the ``core_clk`` tree below it, which raises the mean
+  arrival that the stream budgets count from, while the capture flip-flops of the
+  ``axis_exp_tdata`` ports sit on the other half; without the seven new swaps func setup at SS
+  was +28.0 ps (run r21). Each swapped cell keeps at least 41 ps of hold at FF.
 * In ``shift`` the ECO's constraints add a hold false path to the D inputs of the 24
   synchronizer first stages (``constraints/sync_shift.sdc``). These scan flip-flops take SI while
   scan_en is 1, so D is never captured, and with the rx and tx trees now arriving with
@@ -44,30 +53,29 @@ Changes from release 1.2
 What has been judged
 --------------------
 
-* ``signoff run signoff/shumen_ule_bad_count.toml --record`` on r21's layout, run by hand after
-  ``make eco-signoff``, whose sign-off was stopped when slack failed on the hold miss above:
-  ``SIGNOFF PASS shumen_ule_bad_count: 30 passed; not applicable: antenna, levels, faults, record``. Frozen judged the final database against release 1.1's,
-  with the three new registers, the 104 removed gates, the three balance buffers, the five muxes
-  and the two leaf buffers excepted. Its figures met the goals set before the run: 340 cells added (at most 377), 104 removed (at most 104), 1 resized (at most 1, the repair), none moved, 35,787 nets rerouted (at most 51,731).
-  The record rows of ``shumen_ule_bad_count`` in ``runs/signoff.csv`` are release 1.3's.
-* The own checks on the ECO's layout passed, and each failed on its bad input: Gray-bus skew and delay, clock insertion and skew of every clock at SS and FF (``scan_clk`` in ``shift`` included, and its bad input judged in ``shift`` too), SLVT share, utilization over the L, scan shift through all eight chains, four-state reset on the patched RTL and on the netlist, and the lane-skew and workload runs on the netlist.
-* Setup at SS: +28.0 ps in functional mode (release 1.1: +31.3 ps), +484.6 ps in shift mode (+480.9 ps). Hold at FF: +6.3 ps in both modes (+6.3 ps). Power 142.25 mW (142.18 mW), static IR drop 2.70% on VSS and 2.00% on VDD (equal to release 1.1's).
+* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on r22's layout at commit 79eaab1:
+  ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``.
+  Frozen judged the final database against release 1.1's, with the three new registers, the 104
+  removed gates, the three balance buffers, the five muxes and the two leaf buffers excepted. Its
+  figures met the goals: 340 cells added (at most 377), 104 removed (at most 104), 8 resized (at
+  most 8, the repair), none moved, 35,787 nets rerouted (at most 51,731). Record judged the rows
+  of ``shumen_ule_bad_count`` in ``runs/signoff.csv``, which r22's ``make eco-signoff
+  SIGNOFF_FLAGS=--record`` wrote.
+* That ``make eco-signoff`` run failed two checks, on inputs that had not been brought up to date
+  with the repair: rebuilt, against the Liberty models committed from r21, and goals, against a
+  bound of one resized cell. The views were committed from r22 and the bound set to the eight
+  swaps (commit 79eaab1) before the release run.
+* The own checks on r22's layout passed, and each failed on its bad input: Gray-bus skew and delay, clock insertion and skew of every clock at SS and FF (``scan_clk`` in ``shift`` included, and its bad input judged in ``shift`` too), SLVT share, utilization over the L, scan shift through all eight chains, four-state reset on the patched RTL and on the netlist, and the lane-skew and workload runs on the netlist.
+* Setup at SS: +31.8 ps in functional mode (release 1.1: +31.3 ps), +484.6 ps in shift mode (+480.9 ps). Hold at FF: +6.3 ps in both modes (+6.3 ps). Power 142.25 mW (142.18 mW), static IR drop 2.70% on VSS and 2.00% on VDD (equal to release 1.1's).
 * Release 1.3's LEF (``views/shumen_ule_1.3.lef``) equals release 1.1's. Its Liberty models
   (``views/shumen_ule_1.3_SS.lib``, ``_TT``, ``_FF``) give an area of 15,762.7 um2 against
   15,740.6 um2.
-* ``signoff run signoff/shumen_ule_bad_count.toml --release`` on r21's layout at commit 4aaf232:
-  ``SIGNOFF PASS shumen_ule_bad_count: 31 passed; not applicable: antenna, levels, faults``, with
-  record judged against release 1.3's rows.
-* Not run for release 1.3: ``make signoff`` from a clean checkout of its commit, so no second build has shown that the ECO repeats byte for byte on 14 threads.
+* Not shown in this record: that ``make signoff`` from a clean checkout of release 1.3's commit
+  repeats r22's databases, the ECO on 14 threads included (run r23, ``runs/r22_setup_repair.rst``).
 
 Open in release 1.3
 -------------------
 
-* Func setup at SS is +28.0 ps, 3.3 ps below release 1.1's, against the 2 ps that the ECO may
-  lose (own row ``eco-setup-margin-release-1.3``). The balance's two loads on the root net delay
-  the half of the ``core_clk`` sinks below it by a few ps, which raises the mean arrival that the
-  stream budgets count from; the capture flip-flop of ``axis_exp_tdata[50]`` sits on the other
-  half. The final stage's setup repair has not been extended to that path.
 * The three registers of the functional change are off the scan chains. Stitching them in would
   change three chains and the tester's patterns.
 * Release 1.1's open items stand, but for ``scan_clk``'s insertion and skew, which release 1.3

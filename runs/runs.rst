@@ -257,6 +257,16 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - 50,016; release 1.3 340 added, 104 removed
      - release 1.3's Liberty area is 22.1 um2 above release 1.1's
+   * - r22
+     - the final stage of release 1.3's ECO again on r21's routed ECO database, with the setup repair of commit 71e3e02 (eight delay cells to LVT)
+     - GDS and views; sign-off --record FAIL (rebuilt on r21's views, goals on the old resize bound); release run at 79eaab1 SIGNOFF PASS, 31 passed
+     - release 1.3 +31.8, extracted
+     - 0
+     - release 1.3 +22.5 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations (r21's routing)
+     - 50,016; release 1.3 340 added, 104 removed, 8 resized
+     - release 1.3's Liberty area is 22.1 um2 above release 1.1's
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -292,4 +302,10 @@ makes release 1.2's change and a shift clock balance together: each clock mux ta
 from a ``core_clk`` tree net higher up its branch, and ``scan_clk`` then spans 249.9 to 307.7 ps
 (``r21_scan_clock.rst``, ``excerpts/r21.txt``).
 
-Records: ``r21_scan_clock.rst``, ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).
+Run r22 made the ECO's final stage again on r21's routed database with a wider setup repair: the
+second delay cell on each stream port path that the ECO left below release 1.1's worst setup at SS
+takes its LVT twin, eight cells, and func setup at SS is +31.8 ps against release 1.1's +31.3 ps.
+Its release run passed, and its layout is release 1.3 (``r22_setup_repair.rst``,
+``excerpts/r22.txt``).
+
+Records: ``r22_setup_repair.rst``, ``r21_scan_clock.rst``, ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

@@ -22,6 +22,10 @@ echo
 echo "## setup repair in the ECO's final stage (6_report.log)"
 grep -E "^eco: " $ECO_LOGS/6_report.log | sort -u
 echo
+echo "## the final stage's own timing of the ECO's final database, func, SS (eco_final_timing_slow.log)"
+need $B/shumen_ule/eco_final_timing_slow.log
+sed -n '/^Setup at/,/^Clock tree at/p' $B/shumen_ule/eco_final_timing_slow.log | sed '$d'
+echo
 echo "## signoff run signoff/shumen_ule_bad_count.toml --record (make eco-signoff)"
 grep -E "^(PASS|FAIL|N/A|ERROR|OPEN) |^        |^figures:|^SIGNOFF" $B/signoff_bad_count.log
 echo
@@ -35,7 +39,7 @@ for corner in slow fast; do
   done
 done
 echo
-echo "## signoff run signoff/shumen_ule_bad_count.toml --release"
+echo "## signoff run signoff/shumen_ule_bad_count.toml --release, at commit 79eaab1"
 grep -E "^(PASS|FAIL|N/A|ERROR) |^figures:|^SIGNOFF" $B/signoff_release_13.log
 echo
 echo "## scan_clk insertion at the core_clk pin in shift, from the views' sessions (make eco-views)"
