@@ -70,8 +70,10 @@ What has been judged
 * Release 1.3's LEF (``views/shumen_ule_1.3.lef``) equals release 1.1's. Its Liberty models
   (``views/shumen_ule_1.3_SS.lib``, ``_TT``, ``_FF``) give an area of 15,762.7 um2 against
   15,740.6 um2.
-* Not shown in this record: that ``make signoff`` from a clean checkout of release 1.3's commit
-  repeats r22's databases, the ECO on 14 threads included (run r23, ``runs/r22_setup_repair.rst``).
+* Run r23, a clean checkout built by ``make signoff THREADS=8``, rebuilt release 1.1 and release
+  1.3's ECO on 14 threads: its ECO ``5_route.odb`` and ``6_final.odb`` equal r21's and r22's by
+  md5. It was stopped while it wrote release 1.3's views, so release 1.3's sign-off has not run
+  from a clean checkout (``runs/r22_setup_repair.rst``, ``runs/excerpts/r23.txt``).
 
 Open in release 1.3
 -------------------

@@ -115,6 +115,19 @@ The ECO now gains 0.5 ps of func setup at SS on release 1.1 and keeps hold at FF
 r23: a clean build
 ==================
 
-Run r23 is a clean checkout of commit 71e3e02 built by ``make signoff THREADS=8``, brought forward
-to commit 79eaab1 (views, sign-off configuration and records only, no input of the flow) before
-its ECO began. It had not ended when this record was written, so nothing here rests on it.
+Run r23 is a clean checkout of commit 71e3e02 in a folder of its own, built by ``make signoff
+THREADS=8`` and brought forward to commit 79eaab1 (views, sign-off configuration and records only,
+no input of the flow) before its ECO began (``excerpts/r23.txt``):
+
+* Release 1.1: every database from ``1_synth.odb`` to ``6_final.odb`` equal to r21's by md5, its
+  views rebuilt equal to the committed ones, ``SIGNOFF PASS shumen_ule: 30 passed; not
+  applicable: frozen, antenna, levels, faults``, and the own checks passed and failed on each bad
+  input, with ``scan_clk`` in ``shift`` failing as the listed miss at SS and FF.
+* Release 1.3: the ECO session on 14 threads, beside release 1.1's sign-off, gave a ``5_route.odb``
+  equal to r21's by md5 (524ba4aa5e21), after 1 h 45 min of detailed routing on a loaded machine,
+  and the final stage a ``6_final.odb`` equal to r22's (411ca20733cb). The two GDS files differ by
+  md5 and are equal record for record once the dates of their library and structure headers are
+  blanked (a scratch comparison, not committed).
+* The run was stopped while it wrote release 1.3's views, for the time left in the session, so
+  ``make eco-signoff`` did not run in r23. Its inputs but the views are r22's byte for byte, and
+  r22's views passed rebuilt against the committed ones.

@@ -267,6 +267,16 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations (r21's routing)
      - 50,016; release 1.3 340 added, 104 removed, 8 resized
      - release 1.3's Liberty area is 22.1 um2 above release 1.1's
+   * - r23
+     - clean checkout of commit 71e3e02 (brought to 79eaab1 before its ECO) by make signoff THREADS=8, stopped while writing release 1.3's views
+     - release 1.1 SIGNOFF PASS, databases and views equal to r21's; release 1.3's ECO and final databases equal to r21's and r22's; release 1.3's sign-off not run
+     - release 1.1 +31.3, extracted
+     - 0
+     - release 1.1 +25.0 slow, +6.3 fast (func and shift), extracted
+     - 0
+     - 0 router violations
+     - 50,016; release 1.3 as r22
+     - as r21 and r22
 
 Every other clock met setup by more than 1.3 ns in r01 to r03, and the 833 ps bounds on the crossings by more than 350 ps. In the ``shift`` mode r03 met setup with 4.4 ns to spare, with -0.4 ps of hold before the clock tree.
 
@@ -306,6 +316,8 @@ Run r22 made the ECO's final stage again on r21's routed database with a wider s
 second delay cell on each stream port path that the ECO left below release 1.1's worst setup at SS
 takes its LVT twin, eight cells, and func setup at SS is +31.8 ps against release 1.1's +31.3 ps.
 Its release run passed, and its layout is release 1.3 (``r22_setup_repair.rst``,
-``excerpts/r22.txt``).
+``excerpts/r22.txt``). Run r23, a clean checkout built by ``make signoff THREADS=8``, gave release
+1.1's databases and release 1.3's ECO and final databases equal to r21's and r22's, the ECO on 14
+threads included; it was stopped before release 1.3's sign-off (``excerpts/r23.txt``).
 
 Records: ``r22_setup_repair.rst``, ``r21_scan_clock.rst``, ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

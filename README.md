@@ -55,8 +55,8 @@ Open, and not a sign-off check:
 - Mutant survivors: `reg_port.sv:205` (bit 26 of `RX_FRAMES_GOOD0`, which needs 2^26 frames), `event_log.sv:38` (`pending_valid`) and `transport_compare.sv:145`, which show nothing at the ports in any run tried (`doc/release_notes.rst`).
 - In `aligned_late`, a lane 28 symbols late may be taken whole or flushed, since the documents bound only the worst case, and the run reads STATUS bit 0 (deskew locked) as ALIGNED.
 - Sign-off's drc ran the deck on 80 of the die's 400 windows.
-- The views of release 1.1 were not built again in run r21, and release 1.2's layout was not measured for `scan_clk`.
-- Not shown in this record: that `make signoff` from a clean checkout of release 1.3's commit repeats r22's databases, the ECO on 14 threads included (run r23, `runs/r22_setup_repair.rst`).
+- Release 1.2's layout was not measured for `scan_clk`.
+- Run r23, a clean checkout built by `make signoff THREADS=8`, rebuilt release 1.1 (databases and views equal, `SIGNOFF PASS shumen_ule: 30 passed`) and release 1.3's ECO on 14 threads, whose `5_route.odb` and `6_final.odb` equal r21's and r22's by md5; it was stopped before release 1.3's views and sign-off, so `make eco-signoff` has not run from a clean checkout of release 1.3 (`runs/r22_setup_repair.rst`, `runs/excerpts/r23.txt`).
 
 ## Build and test
 
