@@ -128,6 +128,6 @@ no input of the flow) before its ECO began (``excerpts/r23.txt``):
   and the final stage a ``6_final.odb`` equal to r22's (411ca20733cb). The two GDS files differ by
   md5 and are equal record for record once the dates of their library and structure headers are
   blanked (a scratch comparison, not committed).
-* The run was stopped while it wrote release 1.3's views, for the time left in the session, so
+* The run was stopped while it wrote release 1.3's views, for lack of time, so
   ``make eco-signoff`` did not run in r23. Its inputs but the views are r22's byte for byte, and
   r22's views passed rebuilt against the committed ones.
