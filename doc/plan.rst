@@ -1457,9 +1457,11 @@ check the counters and the event log against what they expect.
      - Each reset alone in mid-traffic, at its minimum length, with stream
        and register accesses and a receive marker in the first cycle after
        it. The core reset with no stimulus after it (only FILLER on the
-       lanes), the transmit reset on an idle link, every reset together with
-       a register request held across them, and every reset together at a
-       random point of random traffic.
+       lanes), the transmit reset on an idle link, the core reset during a
+       run of symbol errors, after which every counter reads 0 and the event
+       log is empty, every reset together with a register request held
+       across them, and every reset together at a random point of random
+       traffic.
    * - ``reset_crossing``
      - ``tx_rst_n`` at each core cycle of two ``tx_clk`` periods and
        ``core_rst_n`` at each core cycle of one, then ``rx_rst_n0`` and
@@ -1479,6 +1481,16 @@ check the counters and the event log against what they expect.
        carries the right FSN, in the NAC state too, the NAC state clears
        after the replay, and the replay timer replays a frame whose AFC is
        lost and stops once the AFC arrives.
+   * - ``replay``
+     - A NAC during the last words of the only unacknowledged frame, which is
+       replayed once, whole; ``tx_rst_n`` in the middle of a maximum frame; a
+       NAC registered around the grant of a new frame and AFC requests raised
+       just after a NAC group, each replayed within the port bound; a NAC
+       received with ``CTRL.tx_enable`` at 0 while an AFC or a NAC of the
+       block waits, whose first replayed frame goes ahead of the waiting
+       frame when the transmitter returns; an AFC for the first two replayed
+       frames while the first is sent; and ``tx_rst_n`` during a replayed
+       frame.
    * - ``resets`` from a random start
      - The ``resets`` run with every register of the design at a random
        value before the first reset (``+verilator+rand+reset+2``).

@@ -1962,6 +1962,10 @@ module shumen_ule_tb;
     end
     if (meetings < 2)
       report_error($sformatf("the cut frame's CRC_ERROR met %0d LANE_RESET events, so the log order went untested", meetings));
+
+    // core reset while symbol errors are being counted, traffic still stopped
+    core_reset_in_symbol_errors(3);
+    core_reset_in_symbol_errors(20);
     rx_feed = 1;
     tx_feed = 1;
 
@@ -3050,6 +3054,62 @@ module shumen_ule_tb;
     wait_ns(300.0);
   endtask
 
+  // A received NAC is registered while CTRL.tx_enable is 0 and a control frame of the host waits:
+  // an AFC for a frame that the device has just sent, or the NAC for a frame that it sent with a bad
+  // CRC. When the transmitter is enabled again, the first replayed frame goes ahead of the waiting
+  // control frame (Transmit order; Received NAC symbol while a NAC or AFC frame waits).
+  task automatic nac_with_control_waiting(input bit host_nac, input int position);
+    int mark;
+    int fsn;
+    int nacs;
+    int group;
+    real capture;
+    string control;
+    string first;
+    control = host_nac ? "NAC" : "AFC TC0";
+    note($sformatf("received NAC at position %0d with CTRL.tx_enable 0 while the block's %s waits", position, control));
+    device.withhold_afc = 1;
+    fsn = device.receive_fsn[1];
+    stim_queue.push_back(make_packet(1, 34, 0, 1'b1));
+    wait_frames(1, device.frames_received[1] + 1);
+    wait_ns(100.0);
+
+    // the transmitter off, then a frame from the device that the host must answer
+    tx_break_allowed = 1;
+    reg_write_word(REG_CTRL, 32'h2);
+    wait_ns(50.0);
+    mark = device.host_log.size();
+    nacs = device.host.nacs;
+    void'(device.send(rx_packet(0, 2), host_nac ? INJECT_CRC : INJECT_NONE));
+    wait_ns(300.0);
+    if (host_nac && device.host.nacs == nacs)
+      report_error("the reference model raises no NAC for the frame with a bad CRC");
+
+    // the received NAC, registered well before the transmitter returns
+    device.nac_group = -1;
+    device.force_nac_position = position;
+    nac_capture(group, capture);
+    wait_ns(100.0);
+    if (device.host_log.size() != mark)
+      report_error($sformatf("%s sent with CTRL.tx_enable 0", record_text(mark)));
+    reg_write_word(REG_CTRL, 32'h3);
+    settle_transmit();
+    wait_ns(300.0);
+    first = record_text(mark);
+    if (first != $sformatf("TC1 FSN %0d (replay)", fsn))
+      report_error($sformatf("NAC with the %s waiting: %s is first after CTRL.tx_enable returned, expected the TC1 replay",
+                             control, first));
+    else if (record_text(mark + 1) != control)
+      report_error($sformatf("NAC with the %s waiting: %s follows the first replayed frame, expected the %s",
+                             control, record_text(mark + 1), control));
+    else
+      note($sformatf("TC1 FSN %0d replayed first, then the waiting %s", fsn, control));
+
+    device.withhold_afc = 0;
+    device.afc_request = '{1, 1};
+    wait_quiet(4000.0, "NAC with a control frame waiting");
+  endtask
+
   task automatic test_replay();
     real bound;
     bound = 2.0 * rx_period[0] + 24.0 * core_period + 5.0 * tx_period;
@@ -3067,6 +3127,8 @@ module shumen_ule_tb;
     device.afc_request = '{1, 1};
     device.withhold_afc = 0;
     wait_quiet(4000.0, "replay boundaries");
+    nac_with_control_waiting(1'b0, 1);
+    nac_with_control_waiting(1'b1, 6);
     afc_during_replay();
     replay_hold_case(10);
 
@@ -3074,7 +3136,8 @@ module shumen_ule_tb;
     wait_quiet(4000.0, "replay");
     track_capture = 0;
     check_totals(1'b1, 1'b1, 0);
-    expect_counter(CNT_RX_FRAMES_BAD, 0);
+    // the frame with a bad CRC of the case with a NAC waiting
+    expect_counter(CNT_RX_FRAMES_BAD, 1);
     collect_events();
     expect_register(REG_EVENT_LOST, 32'h0, "EVENT_LOST");
   endtask
@@ -3209,6 +3272,52 @@ module shumen_ule_tb;
   // Test: two bad frames with results in one cycle
 
   localparam pair_t SYMBOL_ERROR_PAIR = '{first_k: 1'b1, first: ESC_PA, second_k: 1'b0, second: 8'h02};
+
+  // A run of symbol errors raises a bad result in nearly every core cycle, so core_rst_n asserts
+  // while one is being counted. After the release every counter is 0 and the event log is empty,
+  // since the reset clears the counters and reception stops without an event or a bad frame
+  // (Resets, core_rst_n). Called by the resets test.
+  task automatic core_reset_in_symbol_errors(input int delay);
+    pair_queue_t pairs;
+    string name;
+    int bad_before;
+    int bad;
+    int waited;
+    name = $sformatf("core_rst_n %0d core cycles after symbol errors are first counted", delay);
+    note(name);
+    device.pause = 1;
+    waited = 0;
+    while (device.current.size() != 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    read_counter(CNT_RX_FRAMES_BAD, bad_before);
+    for (int index = 0; index < 600; index++)
+      pairs.push_back(SYMBOL_ERROR_PAIR);
+    device.current_frame = null;
+    device.current = pairs;
+    bad = bad_before;
+    waited = 0;
+    while (bad == bad_before && waited < 200) begin
+      read_counter(CNT_RX_FRAMES_BAD, bad);
+      waited++;
+    end
+    if (bad == bad_before)
+      report_error($sformatf("%s: the symbol errors were never counted", name));
+    repeat (delay) @(posedge core_clk);
+    #0.1;
+    if (device.current.size() == 0)
+      report_error($sformatf("%s: the run of symbol errors ended before the reset", name));
+    pulse_resets(1'b1, 1'b0, 4'h0);
+    expect_counter(CNT_RX_FRAMES_BAD, 0);
+    for (int index = CNT_RX_FRAMES_GOOD0; index <= CNT_TX_FRAMES1; index++)
+      if (index != CNT_RX_FRAMES_BAD)
+        expect_counter(index, 0);
+    expect_log_empty(name);
+    enable_cport_list();
+    burst_open_skewed(0, 3, 8, 5);
+    settle_transmit();
+  endtask
 
   function automatic pair_queue_t random_frame(int tc, int fsn, int symbols);
     logic [7:0] payload [$];
