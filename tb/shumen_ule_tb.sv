@@ -338,8 +338,8 @@ module shumen_ule_tb;
     return 1;
   endfunction
 
-  // end the burst between frames, every lane after the same number of words
-  task automatic burst_close(int gap_cycles);
+  // hold the device's next frame back and let the one on the line finish
+  task automatic pause_device();
     int waited;
     device.pause = 1;
     waited = 0;
@@ -347,6 +347,12 @@ module shumen_ule_tb;
       @(posedge core_clk);
       waited++;
     end
+  endtask
+
+  // end the burst between frames, every lane after the same number of words
+  task automatic burst_close(int gap_cycles);
+    int waited;
+    pause_device();
     burst_end = groups_made;
     waited = 0;
     while (!lanes_idle() && waited < 4000) begin
@@ -3285,12 +3291,7 @@ module shumen_ule_tb;
     int waited;
     name = $sformatf("core_rst_n %0d core cycles after symbol errors are first counted", delay);
     note(name);
-    device.pause = 1;
-    waited = 0;
-    while (device.current.size() != 0 && waited < 4000) begin
-      @(posedge core_clk);
-      waited++;
-    end
+    pause_device();
     read_counter(CNT_RX_FRAMES_BAD, bad_before);
     for (int index = 0; index < 600; index++)
       pairs.push_back(SYMBOL_ERROR_PAIR);
@@ -3329,12 +3330,7 @@ module shumen_ule_tb;
   // put PA symbols on the device's line from position 0 of the next group
   task automatic line_inject(input pair_queue_t pairs);
     int waited;
-    device.pause = 1;
-    waited = 0;
-    while (device.current.size() != 0 && waited < 4000) begin
-      @(posedge core_clk);
-      waited++;
-    end
+    pause_device();
     device.current_frame = null;
     device.current = pairs;
     waited = 0;
