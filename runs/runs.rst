@@ -320,11 +320,14 @@ Its release run passed, and its layout is release 1.3 (``r22_setup_repair.rst``,
 1.1's databases and release 1.3's ECO and final databases equal to r21's and r22's, the ECO on 14
 threads included; it was stopped before release 1.3's sign-off (``excerpts/r23.txt``).
 
-Run r24 built no layout. It ran the bench's cases for two one-line faults (line 214 of
+Run r24 judged the bench, not a layout. It ran the bench's cases for two one-line faults (line 214 of
 ``rtl/tx_arbiter.sv`` and line 146 of ``rtl/ack_control.sv``, each an empty statement in a copy of
 the RTL): the ``replay`` run and both ``resets`` runs fail on the faulty copies, pass on the RTL
 and on release 1.3's patched copy, and with the bench of commit 68a59fa pass on the faulty copies
-too. Sign-off's function checks on the bench that holds the cases passed for both configurations
+too. Sign-off's function checks on the bench that holds the cases passed for both configurations.
+``make gds THREADS=8`` built release 1.1 again with databases equal to r23's, and sign-off's
+gatesim on the new bench passed on its synthesized and final netlists and on release 1.3's
+synthesized netlist; release 1.3's ECO was not built, so gatesim on its final netlist did not run
 (``excerpts/r24.txt``).
 
 Records: ``r22_setup_repair.rst``, ``r21_scan_clock.rst``, ``r17_eco_bad_count.rst``, ``r13_setup_eco.rst``, ``r09_repeat.rst``, ``r07_release.rst``, ``r06_closure.rst``, ``r05_scan_hold.rst`` (the scan hold trials on r05's placement), ``lane_skew.rst`` (lane skew runs), ``r05_route.rst`` (the tree on estimated wires, and the upper grid ECO), ``r01_trial_netlist.rst`` (sizing and first placed timing), ``r03_placement.rst`` (placed timing met), ``r04_route.rst`` (clock tree and routing).

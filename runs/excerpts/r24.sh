@@ -9,12 +9,17 @@
 #   signoff run signoff/shumen_ule.toml --only lock,design,bench,coverage,mutants ... > build/signoff_r24_rtl.log
 #   signoff run signoff/shumen_ule_bad_count.toml --only lock,design,bench,coverage,mutants ... \
 #     > build/signoff_r24_rtl_bad_count.log
+#   signoff run signoff/shumen_ule.toml --only gatesim ... > build/signoff_r24_gates.log
+#   signoff run signoff/shumen_ule_bad_count.toml --only gatesim ... > build/signoff_r24_gates_bad_count.log
 #   bash runs/excerpts/r24.sh > runs/excerpts/r24.txt
+# The first gatesim run needs release 1.1's final database (make gds), the second release 1.3's
+# synthesized netlist (make eco-synth); r24 did not build release 1.3's ECO.
 set -euo pipefail
 B=build
 W=$B/r24
 need() { for f in "$@"; do [ -s "$f" ] || { echo "r24.sh: $f is missing" >&2; exit 1; }; done; }
-need $B/signoff_r24_rtl.log $B/signoff_r24_rtl_bad_count.log eco/bad_count.patch
+need $B/signoff_r24_rtl.log $B/signoff_r24_rtl_bad_count.log $B/signoff_r24_gates.log $B/signoff_r24_gates_bad_count.log \
+  eco/bad_count.patch $B/shumen_ule/results/asap7/shumen_ule/base/6_final.odb
 RTL_FILES=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # copy NAME [FILE LINE [BENCH_COMMIT]]: the RTL, the patched copy (FILE = eco) or the RTL with LINE
@@ -93,3 +98,15 @@ echo "## signoff run signoff/shumen_ule_bad_count.toml --only lock,design,bench,
 # the patched copy's paths as the configuration names them, not as the log spells them from the cache
 grep -E "^(PASS|FAIL|N/A|ERROR|OPEN) |^        |^figures:|^SIGNOFF" $B/signoff_r24_rtl_bad_count.log \
   | sed -E 's#(\.\./)+[^ ]*/build/eco/#build/eco/#g'
+echo
+echo "## md5sum of release 1.1's databases that gatesim read (r23's in runs/excerpts/r23.txt)"
+for db in 1_synth 6_final; do
+  echo "$db.odb  $(md5sum < $B/shumen_ule/results/asap7/shumen_ule/base/$db.odb | cut -c1-12)"
+done
+echo
+echo "## signoff run signoff/shumen_ule.toml --only gatesim (release 1.1's netlists)"
+grep -E "^(PASS|FAIL|N/A|ERROR|OPEN) |^        |^SIGNOFF" $B/signoff_r24_gates.log
+echo
+echo "## signoff run signoff/shumen_ule_bad_count.toml --only gatesim (release 1.3's synthesized netlist;"
+echo "## its final database was not built)"
+grep -E "^(PASS|FAIL|N/A|ERROR|OPEN) |^        |^SIGNOFF" $B/signoff_r24_gates_bad_count.log

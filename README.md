@@ -44,7 +44,7 @@ The balance's two loads on the `core_clk` root net delay the half of the tree be
 
 Release 1.1 is signed off and tagged `v1.1` (`doc/release_notes.rst`), against the limits as its sign-off configuration judges them. Its layout misses the insertion and skew limits for `scan_clk` in shift, which the own check `clock-tree` now applies to every clock: `make signoff` runs that session on release 1.1 as a listed miss (row `clock-tree-shift-release-1.1` in `signoff/pending`), and it must fail there. Runs r16, r19, r20 and r21 built release 1.1 again on replacement machines with databases equal to r15's byte for byte. `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.2 is superseded by release 1.3 and stays at tag `v1.2` (commit e8b7f98), whose `make signoff` builds its layout and views. Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 40 minutes (2,395 s) from a clean clone of commit 8c79b67 (tag `v1.3`) with an empty HOME, on a machine that was also running a clean build of the layout; on an idle machine it took 22 minutes (1,304 s) at commit f072579.
 
-The bench holds two cases that the bench of tag `v1.3` lacks. In the `replay` run a NAC is received with `CTRL.tx_enable` at 0 while an AFC or a NAC of the block waits, and the first replayed frame must go ahead of the waiting frame when the transmitter returns. In both `resets` runs a core reset asserts while a run of symbol errors is being counted, and after it every counter must read 0 and the event log be empty. In run r24 (`runs/excerpts/r24.txt`, generator `runs/excerpts/r24.sh`) the `replay` run fails on a copy of the RTL whose line 214 of `rtl/tx_arbiter.sv` (the update of the replay lead) is an empty statement, both `resets` runs fail on a copy whose line 146 of `rtl/ack_control.sv` (the reset of the bad-frame strobe) is one, and the three runs pass on the RTL and on release 1.3's patched copy. Sign-off's function checks on this bench (`--only lock,design,bench,coverage,mutants`) passed for both configurations: bench 20 of 20 runs, coverage 99.9% of lines and 99.5% of branches, mutants 29 of 30 and 18 of 20, the same draw and survivors as before. Gate-level simulation of the new bench (sign-off's gatesim) has not run: it needs the layouts, which r24 did not build.
+The bench holds two cases that the bench of tag `v1.3` lacks. In the `replay` run a NAC is received with `CTRL.tx_enable` at 0 while an AFC or a NAC of the block waits, and the first replayed frame must go ahead of the waiting frame when the transmitter returns. In both `resets` runs a core reset asserts while a run of symbol errors is being counted, and after it every counter must read 0 and the event log be empty. In run r24 (`runs/excerpts/r24.txt`, generator `runs/excerpts/r24.sh`) the `replay` run fails on a copy of the RTL whose line 214 of `rtl/tx_arbiter.sv` (the update of the replay lead) is an empty statement, both `resets` runs fail on a copy whose line 146 of `rtl/ack_control.sv` (the reset of the bad-frame strobe) is one, and the three runs pass on the RTL and on release 1.3's patched copy. Sign-off's function checks on this bench (`--only lock,design,bench,coverage,mutants`) passed for both configurations: bench 20 of 20 runs, coverage 99.9% of lines and 99.5% of branches, mutants 29 of 30 and 18 of 20, the same draw and survivors as before. Sign-off's gatesim on this bench (the design's 12 runs, each from three random starts and from all ones) passed on release 1.1's synthesized and final netlists, which r24 rebuilt by `make gds THREADS=8` with databases equal to r23's, and on release 1.3's synthesized netlist. r24 did not build release 1.3's ECO, so gatesim on its final netlist with this bench has not run, and the gatesim run of that configuration ended `SIGNOFF FAIL` on the missing final database.
 
 Open, and not a sign-off check:
 
