@@ -42,7 +42,7 @@ Release 1.3 is signed off and tagged `v1.3`. `signoff run signoff/shumen_ule_bad
 
 The balance's two loads on the `core_clk` root net delay the half of the tree below it, which raises the mean register arrival that the stream budgets count from, while the capture flip-flops of the `axis_exp_tdata` ports sit on the other half. The final stage's setup repair (`eco/bad_count.swaps`) therefore gives the second HB4 delay cell on each stream port path below release 1.1's worst setup its LVT twin, eight cells that keep size, pins and wires: func setup at SS is +31.8 ps, against +31.3 ps on release 1.1 and +28.0 ps before the repair (run r21), with at least 41 ps of hold at FF through each swapped cell.
 
-Release 1.1 is signed off and tagged `v1.1` (`doc/release_notes.rst`), against the limits as its sign-off configuration judges them. Its layout misses the insertion and skew limits for `scan_clk` in shift, which the own check `clock-tree` now applies to every clock: `make signoff` runs that session on release 1.1 as a listed miss (row `clock-tree-shift-release-1.1` in `signoff/pending`), and it must fail there. Runs r16, r19, r20 and r21 built release 1.1 again on replacement machines with databases equal to r15's byte for byte. `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.2 is superseded by release 1.3 and stays at tag `v1.2` (commit e8b7f98), whose `make signoff` builds its layout and views. Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 40 minutes (2,395 s) from a clean clone of commit 8c79b67 (tag `v1.3`) with an empty HOME, on a machine that was also running a clean build of the layout; on an idle machine it took 22 minutes (1,304 s) at commit f072579.
+Release 1.1 is signed off and tagged `v1.1` (`doc/release_notes.rst`), against the limits as its sign-off configuration judges them. Its layout misses the insertion and skew limits for `scan_clk` in shift, which the own check `clock-tree` now applies to every clock: `make signoff` runs that session on release 1.1 as a listed miss (row `clock-tree-shift-release-1.1` in `signoff/pending`), and it must fail there. Runs r16, r19, r20 and r21 built release 1.1 again on replacement machines with databases equal to r15's byte for byte. `signoff run signoff/shumen_ule.toml --release` on the r15 layout ended `SIGNOFF PASS shumen_ule: 30 passed` (`runs/excerpts/r15_release.txt`). Release 1.2 is superseded by release 1.3 and stays at tag `v1.2` (commit e8b7f98), whose `make signoff` builds its layout and views. Release 1.0 stays at tag `v1.0` (run r07). CI (`.ci/run`, which calls `make check`) passed in 38 minutes (2,285 s) from a clean clone of commit a218fcb, whose bench holds the two cases below, with an empty HOME and nothing else running; at commit f072579 it took 22 minutes (1,304 s).
 
 The bench holds two cases that the bench of tag `v1.3` lacks. In the `replay` run a NAC is received with `CTRL.tx_enable` at 0 while an AFC or a NAC of the block waits, and the first replayed frame must go ahead of the waiting frame when the transmitter returns. In both `resets` runs a core reset asserts while a run of symbol errors is being counted, and after it every counter must read 0 and the event log be empty. In run r24 (`runs/excerpts/r24.txt`, generator `runs/excerpts/r24.sh`) the `replay` run fails on a copy of the RTL whose line 214 of `rtl/tx_arbiter.sv` (the update of the replay lead) is an empty statement, both `resets` runs fail on a copy whose line 146 of `rtl/ack_control.sv` (the reset of the bad-frame strobe) is one, and the three runs pass on the RTL and on release 1.3's patched copy. Sign-off's function checks on this bench (`--only lock,design,bench,coverage,mutants`) passed for both configurations: bench 20 of 20 runs, coverage 99.9% of lines and 99.5% of branches, mutants 29 of 30 and 18 of 20, the same draw and survivors as before. Sign-off's gatesim on this bench (the design's 12 runs, each from three random starts and from all ones) passed on release 1.1's synthesized and final netlists, which r24 rebuilt by `make gds THREADS=8` with databases equal to r23's, and on release 1.3's synthesized netlist. r24 did not build release 1.3's ECO, so gatesim on its final netlist with this bench has not run, and the gatesim run of that configuration ended `SIGNOFF FAIL` on the missing final database.
 
